@@ -203,6 +203,13 @@ tile-clean:
 	rm -rf $(TILE)
 include flow/odn_top/top.mk
 include scripts/checks.mk
+include scripts/measure.mk
+
+# every level to GDS, the signoff command on each, and the project's own
+# checks, with a table of times and verdicts in build/signoff_summary.rst
+.PHONY: signoff
+signoff:
+	NUM_CORES=$(NUM_CORES) MAKE="$(MAKE)" scripts/signoff_all.sh
 
 # CI: bench and mutants at both levels, early sign-off at both levels, and the
 # four-state reset simulation with its bad case

@@ -174,8 +174,29 @@ accepted item is also entered in an order queue of six entries, one bit each
 acceptance order. A write and a command accepted on the same edge are entered
 write first.
 
-``wr_ready`` and ``cmd_ready`` are registers. Each is cleared by the
-reset stage that runs one edge ahead of the data path reset, so that no
+The write and command inputs arrive 445 ps into the 889 ps cycle, so each
+of them reaches a register through at most two gates. A beat or command is
+stored at the edge that accepts it, in a beat register or queue entry with a
+clock gate of its own whose enable is valid and ready. The acceptance is
+registered as well (``accepted``), and the count, the write pointer and the
+order queue take the item one edge later. Every decision that needs the
+number of items held (ready, the configuration idle flag, the memory BIST
+grant) counts the registered item too.
+
+A beat that finds the order queue empty is served from ``accepted`` in the
+same cycle, so writes issue as early as if the port fed the order queue
+directly. Commands need no such bypass. The addresses of the head command
+are registered from its entry, so they are ready one edge after the entry is
+written, which is the edge at which the command enters the order queue. The
+register stage therefore adds no cycle between acceptance and the first bank
+access of a write or a frame.
+
+``wr_ready`` and ``cmd_ready`` are each selected by ``accepted`` from two
+registers, the value for the next cycle with an item accepted at the edge and
+the value without one. Both are computed from the buffer state alone, which
+keeps the late handshake out of that logic, and the select adds one
+multiplexer ahead of the 445 ps output delay. The two registers are cleared by
+the reset stage that runs one edge ahead of the data path reset, so that no
 transfer completes on an edge at which the buffer behind the port is in reset.
 
 Sequencer
@@ -360,10 +381,10 @@ Configuration load
 A write to a RW register sets ``PENDING`` in the ``hclk`` domain. The
 request crosses to ``core_clk`` through ``odn_sync``; the core then holds
 ``cmd_ready`` low, lets ``odn_seq`` finish every accepted command, and loads
-its copy when ``odn_seq`` reports idle: command queue empty, no frame in
-progress, every credit counter back at ``STAGE_DEPTH`` and 12 cycles since
-the last credit, which covers a tile's 8 drain cycles and its output
-register. The acknowledge crosses back and clears ``PENDING``.
+its copy when ``odn_seq`` reports idle: command queue empty (a command in
+``accepted`` counts as queued), no frame in progress, every credit counter
+back at ``STAGE_DEPTH`` and 12 cycles since the last credit, which covers a
+tile's 8 drain cycles and its output register. The acknowledge crosses back and clears ``PENDING``.
 
 The bound of 200 ns in the interface manual is derived for a full command
 queue behind full staging entries. The four queued commands each wait for a

@@ -8,6 +8,16 @@ cycle from the accepted writes, commands and configuration. The benches run
 under ``signoff run ... --only bench`` in Verilator; each run ends with
 ``BENCH PASS`` and has a watchdog.
 
+Neither bench judges an output before the reset has reached it, because a
+gate-level run starts from random flop values. Counted from the first rising
+edge of ``core_clk`` after ``core_rst_n`` falls, the tile's ``fill_credit`` is
+judged from the third edge and its ``op_valid`` and operands from the fourth.
+At the top the reset first passes the synchronizer and the top's own stages
+(Chaconne-ODN specification, Reset lengths), so the operands are judged from
+the eighth edge. From then until release, ``op_valid`` must be low and the
+operands zero. A reset shorter than these counts is followed to the same
+edge.
+
 Top testbench
 -------------
 
@@ -64,8 +74,9 @@ the credit count after reset and a reset in mid-traffic.
 Mutants
 -------
 
-``signoff run ... --only mutants`` gave, before the paused TAP scan was
-added to the ``tap`` run:
+``signoff run signoff/LEVEL.toml --only lock,design,bench,coverage,mutants``
+on the RTL with the write and command port register stage gave (run
+"functional checks, port register stage" in the runs table):
 
 .. list-table::
    :header-rows: 1
@@ -77,9 +88,11 @@ added to the ``tap`` run:
      - 30 of 30
      - 18 of 20
    * - odn_top
-     - 29 of 30
+     - 30 of 30
      - 18 of 20
 
+At the top one further control mutant (``odn_seq``, ``low_pending`` stuck at
+0 in the logic of ``issue_high``) was proved equivalent and is not counted.
 Survivors, each with the reason that no test of the ports can catch it:
 
 * ``odn_stage``, ``written`` without the B write enables: an entry still
@@ -91,8 +104,6 @@ Survivors, each with the reason that no test of the ports can catch it:
   in every cycle: both guard the snapshot against a change while the core
   copies it, which a zero-delay simulation of two asynchronous clocks does
   not show; after either change the final core copy is the same.
-* ``odn_tap``, TMS held high in Exit1-DR: the ``tap`` run now reads IDCODE
-  through Pause-DR and Exit2-DR, which catches it.
 
 Coverage
 --------
@@ -109,8 +120,8 @@ Coverage
      - 105 of 105
      - 34 of 34
    * - odn_top
-     - 521 of 525 (99.2%)
-     - 266 of 277 (96.0%)
+     - 526 of 530 (99.2%)
+     - 268 of 279 (96.1%)
 
 At the top the uncovered lines are the setting of a memory BIST fail bit,
 which needs a faulty bank that the bench cannot make without reaching inside

@@ -2,8 +2,9 @@ module odn_cmdq (
   input        clk,
   input        reset,
   input        ready_reset,
+  input        scan_mode,
   input        cmd_valid,
-  output reg   cmd_ready,
+  output       cmd_ready,
   input  [6:0] cmd_a_index,
   input  [4:0] cmd_b_index,
   input        hold,
@@ -15,45 +16,80 @@ module odn_cmdq (
   output [4:0] head_b_index
 );
 
+reg         accepted;
+reg         ready_if_accepted;
+reg         ready_if_idle;
 reg  [1:0]  write_pointer;
 reg  [1:0]  read_pointer;
 reg  [2:0]  count;
-reg  [11:0] entry [0:3];
-wire [2:0]  count_next;
+wire        accept;
+wire [1:0]  write_slot;
+wire [2:0]  held;
+wire [2:0]  kept;
+wire [11:0] entry [0:3];
 wire [11:0] head;
 
-assign push = cmd_valid & cmd_ready;
-assign count_next = count + {2'b00, push} - {2'b00, pop};
-assign pending = count != 3'd0;
+// a command is stored at the accepting edge and counted one edge later
+assign accept = cmd_valid & cmd_ready;
+assign push = accepted;
+assign write_slot = write_pointer + {1'b0, accepted};
+assign held = count + {2'b00, accepted};
+assign kept = held - {2'b00, pop};
+assign pending = held != 3'd0;
 
 // queue pointers
 always @(posedge clk) begin
   if (reset) begin
+    accepted <= 1'b0;
     write_pointer <= 2'd0;
     read_pointer <= 2'd0;
     count <= 3'd0;
   end else begin
-    write_pointer <= write_pointer + {1'b0, push};
+    accepted <= accept;
+    write_pointer <= write_slot;
     read_pointer <= read_pointer + {1'b0, pop};
-    count <= count_next;
+    count <= kept;
   end
 end
 
 // ready one edge ahead of the queue reset
+// the late handshake only selects between two registered values after the
+// edge, so it stays out of the queue state logic
 always @(posedge clk) begin
   if (ready_reset) begin
-    cmd_ready <= 1'b0;
+    ready_if_accepted <= 1'b0;
+    ready_if_idle <= 1'b0;
   end else begin
-    cmd_ready <= ~hold & ~cfg_hold & (count_next != 3'd4);
+    ready_if_accepted <= ~hold & ~cfg_hold & (kept != 3'd3);
+    ready_if_idle <= ~hold & ~cfg_hold & (kept != 3'd4);
   end
 end
 
-// command storage
-always @(posedge clk) begin
-  if (push) begin
-    entry[write_pointer] <= {cmd_a_index, cmd_b_index};
+assign cmd_ready = accepted ? ready_if_accepted : ready_if_idle;
+
+// command storage, a clock gate an entry so that the port reaches only its
+// enable
+genvar slot;
+generate
+  for (slot = 0; slot < 4; slot = slot + 1) begin : g_entry
+    localparam [1:0] SLOT = slot;
+    reg  [11:0] command;
+    wire        entry_clk;
+
+    odn_clock_gate u_entry_gate (
+      .clk(clk),
+      .enable(accept & (write_slot == SLOT)),
+      .test_enable(scan_mode),
+      .gated_clk(entry_clk)
+    );
+
+    always @(posedge entry_clk) begin
+      command <= {cmd_a_index, cmd_b_index};
+    end
+
+    assign entry[slot] = command;
   end
-end
+endgenerate
 
 assign head = entry[read_pointer];
 assign head_a_index = head[11:5];

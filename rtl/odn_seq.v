@@ -40,7 +40,6 @@ localparam [3:0] CREDIT_DRAIN = 4'd12;
 reg  [5:0] order;
 reg  [2:0] order_count;
 reg        low_done;
-reg        precompute_fresh;
 reg  [7:0] credit_return;
 reg  [2:0] read_quiet;
 reg  [3:0] credit_quiet;
@@ -49,6 +48,7 @@ wire [5:0] order_shifted;
 wire [2:0] order_base;
 wire [2:0] command_place;
 wire       order_pop;
+wire       write_enter;
 wire       head_valid;
 wire       head_command;
 wire       head_write;
@@ -67,15 +67,21 @@ wire [7:0] write_bank;
 wire       drained;
 
 // order queue, 1 marks a command
-assign order_pop = start | write_pop;
+// items join one edge after their port accepted them, and a beat that meets
+// an empty queue is served from its port's register in that cycle
+assign head_valid = order_count != 3'd0;
+assign head_command = head_valid & order[0];
+assign head_write = head_valid ? ~order[0] : write_push;
+assign order_pop = start | (write_pop & head_valid);
+assign write_enter = write_push & (head_valid | ~write_pop);
 assign order_base = order_count - {2'b00, order_pop};
-assign command_place = order_base + {2'b00, write_push};
+assign command_place = order_base + {2'b00, write_enter};
 assign order_shifted = order_pop ? {1'b0, order[5:1]} : order;
 
 genvar place;
 generate
   for (place = 0; place < 6; place = place + 1) begin : g_order
-    assign order_next[place] = (command_push & (command_place == place)) | (~(write_push & (order_base == place)) & order_shifted[place]);
+    assign order_next[place] = (command_push & (command_place == place)) | (~(write_enter & (order_base == place)) & order_shifted[place]);
   end
 endgenerate
 
@@ -91,16 +97,12 @@ always @(posedge clk) begin
   order <= order_next;
 end
 
-assign head_valid = order_count != 3'd0;
-assign head_command = head_valid & order[0];
-assign head_write = head_valid & ~order[0];
-
 // frame start, one cycle ahead of the bank input registers
 // a credit still in the return register already counts, so the slot-0
 // addresses reach the banks two cycles after fill_credit
 assign next_free = ~|read_slot[3:0];
 assign credits_ready = &(credit_nonzero | credit_return);
-assign start = next_free & head_command & precompute_fresh & credits_ready;
+assign start = next_free & head_command & credits_ready;
 assign slot_next = {read_slot[3:0], start};
 assign command_pop = start;
 
@@ -140,15 +142,6 @@ always @(posedge clk) begin
   bank_write_data <= low_pending ? write_data[127:0] : write_data[255:128];
 end
 
-// the head command's addresses are kept ready, so a frame start needs no adder
-always @(posedge clk) begin
-  if (reset) begin
-    precompute_fresh <= 1'b0;
-  end else begin
-    precompute_fresh <= ~start & ~(command_push & ~command_pending);
-  end
-end
-
 genvar bank;
 generate
   for (bank = 0; bank < 8; bank = bank + 1) begin : g_bank
@@ -162,6 +155,10 @@ generate
     wire       a_read;
     wire       b_read;
 
+    // the head command's addresses are kept ready, so a frame start needs no
+    // adder, and they need no valid flag because a command joins the order
+    // queue at the edge that loads its sums and the head moves on four cycles
+    // before the next start can come
     always @(posedge clk) begin
       precompute_a <= cfg_a_base[8*bank+7:8*bank] + {1'b0, command_a_index};
       precompute_b <= cfg_b_base[8*bank+7:8*bank] + {1'b0, command_b_index, 2'b00};
@@ -265,7 +262,8 @@ always @(posedge clk) begin
 end
 
 // memory BIST handover
-assign drained = ~write_ready & ~command_ready & ~head_valid & ~|read_slot & (read_quiet == READ_DRAIN);
+// a beat or command accepted on the last edge is not yet in the order queue
+assign drained = ~write_ready & ~command_ready & ~write_push & ~command_push & ~head_valid & ~|read_slot & (read_quiet == READ_DRAIN);
 assign port_hold = mbist_request | mbist_grant;
 
 always @(posedge clk) begin

@@ -138,6 +138,7 @@ odn_cmdq u_cmdq (
   .clk(core_clk),
   .reset(core_reset),
   .ready_reset(ready_reset),
+  .scan_mode(scan_mode),
   .cmd_valid(cmd_valid),
   .cmd_ready(cmd_ready),
   .cmd_a_index(cmd_a_index),

@@ -4,7 +4,7 @@ module odn_wrport (
   input          ready_reset,
   input          scan_mode,
   input          wr_valid,
-  output reg     wr_ready,
+  output         wr_ready,
   input  [9:0]   wr_addr,
   input  [1:0]   wr_word_en,
   input  [255:0] wr_data,
@@ -16,52 +16,70 @@ module odn_wrport (
   output [255:0] head_data
 );
 
+reg         accepted;
+reg         ready_if_accepted;
+reg         ready_if_idle;
 reg         write_pointer;
 reg         read_pointer;
 reg [1:0]   count;
 reg [267:0] beat_0;
 reg [267:0] beat_1;
+wire        accept;
+wire        write_slot;
+wire [1:0]  held;
+wire [1:0]  kept;
 wire        beat_clk_0;
 wire        beat_clk_1;
-wire [1:0]  count_next;
 wire [267:0] head;
 
-assign push = wr_valid & wr_ready;
-assign count_next = count + {1'b0, push} - {1'b0, pop};
+// a beat is stored at the accepting edge and counted one edge later
+assign accept = wr_valid & wr_ready;
+assign push = accepted;
+assign write_slot = write_pointer ^ accepted;
+assign held = count + {1'b0, accepted};
+assign kept = held - {1'b0, pop};
 
 // buffer pointers
 always @(posedge clk) begin
   if (reset) begin
+    accepted <= 1'b0;
     write_pointer <= 1'b0;
     read_pointer <= 1'b0;
     count <= 2'd0;
   end else begin
-    write_pointer <= write_pointer ^ push;
+    accepted <= accept;
+    write_pointer <= write_slot;
     read_pointer <= read_pointer ^ pop;
-    count <= count_next;
+    count <= kept;
   end
 end
 
 // ready one edge ahead of the buffer reset
+// the late handshake only selects between two registered values after the
+// edge, so it stays out of the buffer state logic
 always @(posedge clk) begin
   if (ready_reset) begin
-    wr_ready <= 1'b0;
+    ready_if_accepted <= 1'b0;
+    ready_if_idle <= 1'b0;
   end else begin
-    wr_ready <= ~hold & (count_next != 2'd2);
+    ready_if_accepted <= ~hold & (kept == 2'd0);
+    ready_if_idle <= ~hold & (kept != 2'd2);
   end
 end
+
+assign wr_ready = accepted ? ready_if_accepted : ready_if_idle;
 
 // beat storage
 odn_clock_gate u_beat_gate_0 (
   .clk(clk),
-  .enable(push & ~write_pointer),
+  .enable(accept & ~write_slot),
   .test_enable(scan_mode),
   .gated_clk(beat_clk_0)
 );
 
 odn_clock_gate u_beat_gate_1 (
   .clk(clk),
-  .enable(push & write_pointer),
+  .enable(accept & write_slot),
   .test_enable(scan_mode),
   .gated_clk(beat_clk_1)
 );

@@ -88,3 +88,13 @@ overflow, DRC is the router's count.
      - 0
      - 4,892
      - tile_route_clean.rst
+   * - functional checks, port register stage
+     - both
+     - RTL
+     -
+     -
+     -
+     -
+     -
+     -
+     - functional_port_stage.rst

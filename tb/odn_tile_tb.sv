@@ -8,6 +8,10 @@ module odn_tile_tb;
   localparam int STAGE_DEPTH = `ODN_STAGE_DEPTH;
   localparam int MAX_ERRORS = 20;
 
+  // fill_credit is reset 2 edges and the outputs 3 edges after core_rst_n falls
+  localparam int CREDIT_RESET_EDGES = 2;
+  localparam int OUTPUT_RESET_EDGES = 3;
+
   typedef struct {
     bit a_valid;
     logic [1:0] a_index;
@@ -71,6 +75,8 @@ module odn_tile_tb;
   longint cycle = 0;
   bit in_reset = 1'b1;
   int reset_edges = 0;
+  bit outputs_settled;
+  bit credit_settled;
 
   function automatic void fail(string message);
     errors++;
@@ -200,6 +206,8 @@ module odn_tile_tb;
       if (op_valid)
         window_valid++;
     end
+    if (!outputs_settled)
+      return;
     if (op_valid !== 1'b1) begin
       if (op_valid !== 1'b0)
         fail("op_valid unknown");
@@ -210,8 +218,10 @@ module odn_tile_tb;
         fail($sformatf("operands not zero while op_valid is low%s", in_reset ? $sformatf(", %0d edges into reset", reset_edges) : ""));
       return;
     end
-    if (in_reset && reset_edges > 3)
-      fail("op_valid high in reset");
+    if (in_reset) begin
+      fail($sformatf("op_valid high %0d edges into reset", reset_edges));
+      return;
+    end
     valid_cycles++;
     if (frame_cycle == 0) begin
       if (expected.size() == 0) begin
@@ -243,17 +253,22 @@ module odn_tile_tb;
   // sample the ending cycle, then drive the next
   always @(posedge core_clk) begin
     fill_t drive;
-    if (in_reset)
+
+    // a reset shorter than the output stages is still followed through them
+    if (in_reset || reset_edges <= OUTPUT_RESET_EDGES)
       reset_edges++;
+    outputs_settled = (reset_edges > OUTPUT_RESET_EDGES);
+    credit_settled = (reset_edges > CREDIT_RESET_EDGES);
+
     check_outputs();
     if (fill_credit === 1'b1) begin
-      if (in_reset && reset_edges > 3)
-        fail("fill_credit in reset");
+      if (in_reset && credit_settled)
+        fail($sformatf("fill_credit %0d edges into reset", reset_edges));
       credit_times.push_back(cycle);
       drain_credits.push_back(cycle);
       if (first_credit < 0)
         first_credit = cycle;
-    end else if (fill_credit !== 1'b0)
+    end else if (fill_credit !== 1'b0 && credit_settled)
       fail("fill_credit unknown");
     if (!in_reset) begin
       credits += int'(credit_register);
@@ -283,9 +298,10 @@ module odn_tile_tb;
   task automatic reset_tile(int length);
     @(posedge core_clk);
     #(0.1);
+    if (!in_reset)
+      reset_edges = 0;
     core_rst_n = 1'b0;
     in_reset = 1'b1;
-    reset_edges = 0;
     repeat (length)
       @(posedge core_clk);
     #(0.1);

@@ -14,7 +14,9 @@ module odn_top_tb;
 
   // handshakes may still complete on the first three edges after core_rst_n falls
   localparam int READY_RESET_EDGES = 4;
-  localparam int OUTPUT_RESET_EDGES = 10;
+
+  // the tiles' outputs follow the reset 7 edges after core_rst_n falls
+  localparam int OUTPUT_RESET_EDGES = 8;
   localparam int RECENT_BEAT_CYCLES = 400;
 
   typedef struct {
@@ -351,10 +353,10 @@ module odn_top_tb;
   function automatic void check_operands();
     logic [511:0] got_a;
     logic [511:0] got_b;
-    bit late_reset;
-    late_reset = core_in_reset && core_reset_edges >= OUTPUT_RESET_EDGES;
     if (measuring)
       window_cycles++;
+    if (core_reset_edges < OUTPUT_RESET_EDGES)
+      return;
     for (int tile = 0; tile < TILES; tile++) begin
       got_a = op_a[512 * tile +: 512];
       got_b = op_b[512 * tile +: 512];
@@ -371,8 +373,10 @@ module odn_top_tb;
       end
       if (measuring)
         window_valid[tile]++;
-      if (late_reset)
+      if (core_in_reset) begin
         fail($sformatf("op_valid[%0d] high %0d edges into core reset", tile, core_reset_edges));
+        continue;
+      end
       if (frame_cycle[tile] == 0) begin
         if (tile_queue[tile].size() == 0) begin
           fail($sformatf("op_valid[%0d] high with no command outstanding", tile));
@@ -394,7 +398,7 @@ module odn_top_tb;
     bit write_fire;
     bit command_fire;
     cycle++;
-    if (core_in_reset)
+    if (core_in_reset || core_reset_edges < OUTPUT_RESET_EDGES)
       core_reset_edges++;
     write_fire = (wr_valid === 1'b1 && wr_ready === 1'b1);
     command_fire = (cmd_valid === 1'b1 && cmd_ready === 1'b1);

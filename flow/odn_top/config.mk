@@ -46,15 +46,27 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 0.54
+export POST_FLOORPLAN_TCL = $(ODN_FLOW)/scan_flops.tcl
 
 # placement
 export PLACE_DENSITY = 0.55
 export TNS_END_PERCENT = 100
 export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_R
-export POST_DETAIL_PLACE_TCL = $(ODN_FLOW)/place.tcl
+export POST_GLOBAL_PLACE_TCL = $(ODN_FLOW)/scan_chains.tcl
+export POST_DETAIL_PLACE_TCL = $(ODN_FLOW)/supply.tcl
 
 # clock tree
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(ODN_FLOW)/bank_clocks.tcl
 export POST_CTS_TCL = $(ODN_FLOW)/clock.tcl
 export HOLD_SLACK_MARGIN = 10
+
+# global route
+export PRE_GLOBAL_ROUTE_TCL = $(ODN_FLOW)/grt.tcl
+export POST_GLOBAL_ROUTE_TCL = $(ODN_FLOW)/supply.tcl
+
+# final: the tile's layout comes from its views, and the banks and the
+# tiles' monitors have none
+export ADDITIONAL_GDS = $(ODN_TILE_VIEWS)/odn_tile.gds
+export GDS_ALLOW_EMPTY = fakeram.*|odn_monitor

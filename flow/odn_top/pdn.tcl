@@ -5,11 +5,19 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 
-# rails and the spine's straps, cut back by the tiles' obstructions
+# rails and the spine's straps, cut back by the tiles' obstructions. Each
+# M5 strap takes a stack of V2 to V4 at every rail of its net, which closes
+# M3 under it and breaks M4 at each rail, so the straps stand at 10.8 um as
+# in the tile, where 5.4 um left most routing markers on M2 to M4.
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
+
+# M7 straps carry the M8 mesh down to M6. Vias straight from M8 to M5 put
+# a V6 landing on M6 at every M8 crossing, every 2 um along each M5 strap,
+# and the spine's buses, which cross the banks on M6 alone, overflowed there.
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.4 -pitch 10.8 -offset 2.0
 
 # M8 straps close enough that every band of rows, the operand strips of 2.16
 # um included, lies under both nets, and they take the tiles' M7 supply pins
@@ -34,12 +42,13 @@ add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
 
 # pdngen's default cuts break V6 spacing and the M8 to M9 cut rules
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid top -layers {M7 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # tiles: their M7 supply pins take the M8 straps that cross them
 define_pdn_grid -name tiles -macro -cells odn_tile -voltage_domains CORE
-add_pdn_connect -grid tiles -layers {M7 M8}
+add_pdn_connect -grid tiles -layers {M7 M8} -cut_pitch {0.078 0.078}
 
 # banks: their M4 supply rails take the M5 straps that cross them
 define_pdn_grid -name banks -macro -cells fakeram_256x128 -voltage_domains CORE

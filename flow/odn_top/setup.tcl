@@ -13,3 +13,28 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 # the platform estimates clock wires at 51 ohm/um, while the tree is routed
 # on M5 and above at a third of that
 set_wire_rc -clock -layer M5
+
+# the clock port behind a register's clock pin, through clock gates and
+# buffers, or an empty string
+proc odn::clock_port {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm A]
+    }
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}

@@ -7,6 +7,7 @@ TOP_CONFIG = flow/odn_top/config.mk flow/odn_top/flow.sdc $(wildcard constraints
 TOP_FLOW = $(TOP_CONFIG) flow/odn_top/setup.tcl flow/odn_top/check.tcl $(wildcard flow/lib/*.tcl) \
   $(wildcard $(ODN_TILE_VIEWS)/odn_tile*)
 TOP_MODES = func mbist shift
+TOP_CORNERS = slow fast
 
 # each mode's constraints on a stage's database, in sessions of their own:
 # $(call top_check,STAGE,DATABASE)
@@ -15,7 +16,14 @@ top_check = for mode in $(TOP_MODES); do \
     ODN_CHECK_STAGE=$(1) ODN_CHECK_DB=$(2) ODN_CHECK_MODE=$$mode || exit 1; \
   done
 
-.PHONY: top-synth top-floorplan top-place top-ci-early top-clean
+# the same checks with the stage's figures, each mode at each corner in a
+# session of its own: $(call top_report,STAGE,DATABASE)
+top_report = for mode in $(TOP_MODES); do for corner in $(TOP_CORNERS); do \
+  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/odn_top/check.tcl RUN_LOG_NAME_STEM=check_$(1)_$${mode}_$$corner \
+    CORNERS=$$corner ODN_CHECK_STAGE=$(1) ODN_CHECK_DB=$(2) ODN_CHECK_MODE=$$mode || exit 1; \
+  done; done
+
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-images top-check-test top-ci-early top-clean
 
 $(TOP)/synth.hash: FORCE
 	@scripts/stamp.sh $@ "$(TOP_SETTINGS)" $(TOP_CONFIG) \
@@ -26,13 +34,16 @@ $(TOP)/synth.v: $(TOP)/synth.hash
 	$(TOP_ORFS) do-yosys-canonicalize do-yosys
 	cp $(TOP)/results/1_2_yosys.v $@
 
-$(TOP)/synth.done: $(TOP)/synth.v $(TOP_FLOW)
+# synth.v is remade only when the stamp's content changes; the flow's own
+# files are stamped from the floorplan on
+$(TOP)/synth.done: $(TOP)/synth.v
 	$(TOP_ORFS) do-1_synth
 	$(call top_check,synth,1_synth.odb)
 	cp $(TOP)/synth.hash $@
 
 $(TOP)/floorplan.hash: $(TOP)/synth.done FORCE
-	@scripts/stamp.sh $@ "$$(cat $<)" $(TOP_FLOW) flow/odn_top/floorplan.tcl flow/odn_top/pdn.tcl
+	@scripts/stamp.sh $@ "$$(cat $<)" $(TOP_FLOW) flow/odn_top/floorplan.tcl flow/odn_top/pdn.tcl \
+	  flow/odn_top/scan_flops.tcl
 
 $(TOP)/floorplan.done: $(TOP)/floorplan.hash
 	$(TOP_ORFS) do-floorplan
@@ -40,18 +51,87 @@ $(TOP)/floorplan.done: $(TOP)/floorplan.hash
 	cp $(TOP)/floorplan.hash $@
 
 $(TOP)/place.hash: $(TOP)/floorplan.done FORCE
-	@scripts/stamp.sh $@ "$$(cat $<)" $(TOP_FLOW) flow/odn_top/place.tcl
+	@scripts/stamp.sh $@ "$$(cat $<)" $(TOP_FLOW) flow/odn_top/scan_chains.tcl flow/odn_top/supply.tcl
 
 $(TOP)/place.done: $(TOP)/place.hash
 	$(TOP_ORFS) do-place
-	$(call top_check,place,3_place.odb)
+	$(call top_report,place,3_place.odb)
 	cp $(TOP)/results/3_place.odb $(TOP)/placed.odb
 	cp $(TOP)/place.hash $@
 
+$(TOP)/cts.hash: $(TOP)/place.done FORCE
+	@scripts/stamp.sh $@ "$$(cat $<)" $(TOP_FLOW) flow/odn_top/bank_clocks.tcl flow/odn_top/clock.tcl
+
+$(TOP)/cts.done: $(TOP)/cts.hash
+	$(TOP_ORFS) do-cts
+	$(call top_report,cts,4_cts.odb)
+	cp $(TOP)/cts.hash $@
+
+# the flow's incremental repair is replaced by grt_repair.tcl, which gives
+# its reason
+TOP_GRT_SETTINGS = SKIP_INCREMENTAL_REPAIR=1 POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/odn_top/grt_repair.tcl
+$(TOP)/grt.hash: $(TOP)/cts.done FORCE
+	@scripts/stamp.sh $@ "$$(cat $<) $(TOP_GRT_SETTINGS)" $(TOP_FLOW) flow/odn_top/grt.tcl \
+	  flow/odn_top/grt_repair.tcl flow/odn_top/supply.tcl
+
+$(TOP)/grt.done: $(TOP)/grt.hash
+	$(TOP_ORFS) $(TOP_GRT_SETTINGS) do-5_1_grt
+	$(call top_report,grt,5_1_grt.odb)
+	cp $(TOP)/grt.hash $@
+
+$(TOP)/route.hash: $(TOP)/grt.done FORCE
+	@scripts/stamp.sh $@ "$$(cat $<)" $(TOP_FLOW)
+
+$(TOP)/route.done: $(TOP)/route.hash
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/odn_top/check.tcl RUN_LOG_NAME_STEM=check_route_func \
+	  ODN_CHECK_STAGE=route ODN_CHECK_DB=5_route.odb ODN_CHECK_MODE=func
+	cp $(TOP)/route.hash $@
+
+$(TOP)/final.hash: $(TOP)/route.done FORCE
+	@scripts/stamp.sh $@ "$$(cat $<)" $(TOP_FLOW)
+
+$(TOP)/final.done: $(TOP)/final.hash
+	$(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	$(call top_report,final,6_final.odb)
+	cp $(TOP)/final.hash $@
+
+# layout pictures of the placed and the routed top
+TOP_IMAGES = $(TOP)/images
+$(TOP)/images.done: $(TOP)/final.done scripts/layout_image.py
+	mkdir -p $(TOP_IMAGES)
+	$(TOP_ORFS) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl RUN_LOG_NAME_STEM=placed_def \
+	  ODB_FILE=$(TOP)/results/3_place.odb DEF_FILE=$(TOP)/results/3_place.def
+	klayout -zz -r scripts/layout_image.py -rd tech=$(TOP)/objects/klayout.lyt -rd layers=$(LAYOUT_COLOURS) \
+	  -rd cells="$$($(TOP_ORFS) print-GDS_FILES | sed 's/^GDS_FILES://')" \
+	  -rd layout=$(TOP)/results/3_place.def -rd image=$(TOP_IMAGES)/odn_top_placed.png
+	klayout -zz -r scripts/layout_image.py -rd tech=$(TOP)/objects/klayout.lyt -rd layers=$(LAYOUT_COLOURS) \
+	  -rd layout=$(TOP)/results/6_final.gds -rd image=$(TOP_IMAGES)/odn_top_routed.png
+	touch $@
+
+top-images: $(TOP)/images.done
+
+# the scan checks must reject known bad stitching on the placed top, each
+# fault by name
+TOP_BAD_SCAN = tests/cases/odn_top_bad_scan
+top-check-test: $(TOP)/place.done
+	@if $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/odn_top/check.tcl RUN_LOG_NAME_STEM=check_place_bad_scan \
+	    CORNERS=slow ODN_CHECK_STAGE=place ODN_CHECK_DB=3_place.odb ODN_CHECK_MODE=func \
+	    ODN_CHECK_CASE=$(CURDIR)/$(TOP_BAD_SCAN).tcl > /dev/null 2>&1; then \
+	  echo "the top checks passed $(TOP_BAD_SCAN).tcl"; exit 1; fi
+	@while read -r fault; do \
+	  grep '^FAIL' $(TOP)/logs/check_place_bad_scan.log | grep -qF -- "$$fault" \
+	    || { echo "the top checks missed: $$fault"; exit 1; }; \
+	done < $(TOP_BAD_SCAN).expected
+	@echo "the top checks reject $(TOP_BAD_SCAN).tcl"
 top-ci-early: $(TOP)/synth.v
 top-synth: $(TOP)/synth.done
 top-floorplan: $(TOP)/floorplan.done
 top-place: $(TOP)/place.done
+top-cts: $(TOP)/cts.done
+top-grt: $(TOP)/grt.done
+top-route: $(TOP)/route.done
+top-final: $(TOP)/final.done
 
 top-clean:
 	rm -rf $(TOP)

@@ -1,0 +1,1 @@
+source [file join [file dirname [info script]] odn_tile_bad_ir.tcl]
