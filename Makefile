@@ -112,8 +112,11 @@ $(TILE)/route.done: $(TILE)/route.hash
 	cp $(TILE)/results/5_route.odb $(TILE)/results/5_route_routed.odb
 	cp $(TILE)/route.hash $@
 
-# slew and timing repair on the routed tile, the only stage offered SLVT
-# cells; every later stage reads them too
+# slew and setup repair on the routed tile, with SLVT cells offered. Not in
+# the chain: in three runs the detailed router, started again on the
+# repaired database, stopped on a scan flop's SE pin with no access point
+# (DRT-1231), and in the last one it routed every net again and counted
+# 503,143 violations at 30% of its first pass (runs/tile_eco.rst).
 TILE_ROUTED_ORFS = $(TILE_ORFS) ASAP7_USE_VT="RVT LVT SLVT"
 $(TILE)/eco.hash: $(TILE)/route.done FORCE
 	@scripts/stamp.sh $@ "$$(cat $<)" $(TILE_FLOW) flow/odn_tile/eco.tcl
@@ -122,17 +125,17 @@ $(TILE)/eco.done: $(TILE)/eco.hash
 	$(TILE_ROUTED_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/odn_tile/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	cp $(TILE)/eco.hash $@
 
-$(TILE)/final.hash: $(TILE)/eco.done FORCE
+$(TILE)/final.hash: $(TILE)/route.done FORCE
 	@scripts/stamp.sh $@ "$$(cat $<)" $(TILE_FLOW) flow/odn_tile/report.tcl
 
 $(TILE)/final.done: $(TILE)/final.hash
-	$(TILE_ROUTED_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
-	$(call tile_report,final,6_final.odb,$(TILE_TIMING),ASAP7_USE_VT="RVT LVT SLVT")
+	$(TILE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	$(call tile_report,final,6_final.odb,$(TILE_TIMING))
 	cp $(TILE)/final.hash $@
 
 # floorplan and scan targets on the routed tile
 tile-check-routed: $(TILE)/final.done
-	$(TILE_ROUTED_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
+	$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
 	  RUN_LOG_NAME_STEM=floorplan_targets_routed ODN_CHECK_DB=6_final.odb ODN_SCAN=1
 
 # views for the top, each Liberty file from a session with its corner alone
@@ -140,7 +143,7 @@ TILE_VIEWS = $(TILE)/views
 $(TILE)/views.done: $(TILE)/final.done flow/odn_tile/views.tcl
 	mkdir -p $(TILE_VIEWS)
 	for corner in slow typical fast; do \
-	  $(TILE_ROUTED_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/odn_tile/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	  $(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/odn_tile/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
 	    CORNERS=$$corner ODN_VIEWS=$(TILE_VIEWS) || exit 1; \
 	done
 	cp $(TILE)/results/6_final.gds $(TILE_VIEWS)/odn_tile.gds
@@ -154,10 +157,10 @@ TILE_IMAGES = $(TILE)/images
 LAYOUT_COLOURS = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
 $(TILE)/images.done: $(TILE)/final.done scripts/layout_image.py
 	mkdir -p $(TILE_IMAGES)
-	$(TILE_ROUTED_ORFS) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl RUN_LOG_NAME_STEM=placed_def \
+	$(TILE_ORFS) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl RUN_LOG_NAME_STEM=placed_def \
 	  ODB_FILE=$(TILE)/results/3_place.odb DEF_FILE=$(TILE)/results/3_place.def
 	klayout -zz -r scripts/layout_image.py -rd tech=$(TILE)/objects/klayout.lyt -rd layers=$(LAYOUT_COLOURS) \
-	  -rd cells="$$($(TILE_ROUTED_ORFS) print-GDS_FILES | sed 's/^GDS_FILES://')" \
+	  -rd cells="$$($(TILE_ORFS) print-GDS_FILES | sed 's/^GDS_FILES://')" \
 	  -rd layout=$(TILE)/results/3_place.def -rd image=$(TILE_IMAGES)/odn_tile_placed.png
 	klayout -zz -r scripts/layout_image.py -rd tech=$(TILE)/objects/klayout.lyt -rd layers=$(LAYOUT_COLOURS) \
 	  -rd layout=$(TILE)/results/6_final.gds -rd image=$(TILE_IMAGES)/odn_tile_routed.png

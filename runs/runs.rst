@@ -98,3 +98,23 @@ overflow, DRC is the router's count.
      -
      -
      - functional_port_stage.rst
+   * - tile sign-off, full run with record
+     - odn_tile
+     - GDS, signoff run
+     - -70.2
+     - -975.3
+     - +2.1
+     - 0
+     - 0
+     - 4,892
+     - tile_signoff.rst
+   * - tile repair on the routed database
+     - odn_tile
+     - eco, detailed route not finished
+     - +1.0 after repair, before routing
+     -
+     - +2.1
+     -
+     - 503,143 at 30% of pass 0
+     -
+     - tile_eco.rst

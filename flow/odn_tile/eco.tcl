@@ -40,23 +40,41 @@ global_route -start_incremental
 
 repair_design
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin 6
+# hold is met on the routed tile (+2.1 ps at FF), and the hold buffers that
+# a margin of 6 ps put on the scan links left a routed scan flop's SE pin
+# with no access point (DRT-1231) in two runs, so hold is not repaired here
 
+# the scan flops were placed FIRM by the flow, so both kinds are held and
+# given back their own status afterwards
 set changed {}
+set held [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
+    set status [$inst getPlacementStatus]
+    if {$status in {PLACED FIRM}} {
+      dict set held $name $status
       $inst setPlacementStatus LOCKED
     }
   } else {
     lappend changed $inst
   }
 }
+# a site of room each side of a new or resized cell: abutted against the
+# routed cells, a hold buffer left a scan flop's SE pin with no access point
+# (DRT-1231) in the first run of this stage
+foreach inst $changed {
+  dpl::set_padding_inst $inst 1 1
+}
 detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
+dict for {name status} $held {
+  [$block findInst $name] setPlacementStatus $status
+}
+puts "eco: [dict size $held] cells held in place"
+foreach inst $changed {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] ne [$inst getLocation]} {
+    puts "eco: resized [$inst getName] moved from [lindex [dict get $before $name] 1] to [$inst getLocation]"
   }
 }
 puts "eco: [llength $changed] cells new or resized"
@@ -79,6 +97,7 @@ foreach net [dict values $nets] {
 }
 puts "eco: [dict size $nets] nets rerouted"
 global_route -end_incremental
+write_db $::env(RESULTS_DIR)/5_4_eco_placed.odb
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 30 -verbose 1
 
 filler_placement $::env(FILL_CELLS)
