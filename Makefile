@@ -218,7 +218,7 @@ signoff:
 # four-state reset simulation with its bad case
 CI_OUT = $(BUILD)/ci
 
-.PHONY: ci-bench ci-early ci-fourstate fourstate fourstate-bad
+.PHONY: ci-bench ci-early ci-fourstate fourstate fourstate-bad fourstate-netlist
 
 ci-bench:
 	signoff run signoff/odn_tile.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out $(CI_OUT)/odn_tile
@@ -236,3 +236,8 @@ fourstate:
 
 fourstate-bad:
 	scripts/fourstate.sh --bad
+
+# the same on the final netlists of both levels
+fourstate-netlist:
+	scripts/fourstate.sh --netlist
+	scripts/fourstate.sh --netlist --tck-stopped --level odn_top

@@ -108,19 +108,25 @@ Findings on the first plan
      - medium
      - The outline is sized from the trial run's area after placement and
        repair, with the clock tree added.
-     - CI floorplan check on the placed tile (``make tile-check-floorplan``)
+     - CI floorplan check on the placed tile (``make tile-check-floorplan``);
+       the routed tile measures 52.93% (``make tile-measure-utilization``,
+       runs/tile_signoff.rst gives its die area)
    * - R12
      - A monitor pin inside a full M1 to M6 obstruction has no access point,
        and one on M7 needs a via below M7 inside the keep-out.
      - medium
      - Signal pin on M4 to M6 at the keep-out's edge, obstruction cut back
        there only; supply pins on M7.
-     - CI floorplan check (keep-out); tile routing, not yet run
+     - CI floorplan check (keep-out); the routed tile has no router marker
+       and passes sign-off's routing check, and ``make tile-measure-keepout``
+       finds no cell and no shape below M7 in the box (runs/tile_signoff.rst)
    * - R13
      - ``mon_alert`` had no budget, an unconstrained endpoint.
      - low
      - ``set_max_delay`` from the monitor pin, with its reason.
-     - flow check for unconstrained endpoints; ``signoff --early``
+     - flow check for unconstrained endpoints; ``signoff --early``; the
+       constrained check of the tile's full sign-off run, which notes
+       ``mon_alert`` as timed by set_max_delay alone (runs/tile_signoff.rst)
 
 Findings of the second reading
 ------------------------------

@@ -43,7 +43,7 @@ step tile_build "$make_cmd" NUM_CORES="$cores" tile-views tile-images
 step top_build "$make_cmd" NUM_CORES="$cores" top-final top-images
 step signoff_odn_tile signoff run signoff/odn_tile.toml -j "$cores"
 step signoff_odn_top signoff run signoff/odn_top.toml -j "$cores"
-step fourstate "$make_cmd" fourstate fourstate-bad
+step fourstate "$make_cmd" fourstate fourstate-bad fourstate-netlist
 step scan_shift_tile "$make_cmd" scan-shift-tile scan-shift-tile-bad
 step scan_shift_top "$make_cmd" scan-shift-top scan-shift-top-bad
 step mbist_netlist "$make_cmd" mbist-netlist mbist-netlist-bad

@@ -11,13 +11,13 @@ IEEE 1149.1 TAP. The block is built in ASAP7 for a 1.125 GHz core clock
 (889 ps at SS, 0.63 V, 100 C), with two hardened levels: the tile `odn_tile`,
 placed eight times, and the top `odn_top`.
 
-![placed odn_top: tiles grey, banks red, cells blue](runs/odn_top_place.png)
+![routed odn_tile: the monitor's keep-out box left of centre](runs/odn_tile_routed.png)
 
-The design is not signed off. Both levels have been taken through global
-placement at full size; the tile flow has clock tree and routing stages, but
-the tile's detailed routing does not converge yet, and no full sign-off run
-has been made. The top's write and command input paths need an input
-register stage to keep their slack once the clock tree is built.
+The design is not signed off. The tile is routed to GDS and its full
+`signoff run` fails only slack (-70.2 ps at SS on 42 endpoints) and slew
+(235 pins over 320 ps at SS); both stand in signoff/pending. The top is
+taken from the tile's views through placement, scan stitching and clock
+tree to routing; its figures are in runs/top_route.rst.
 
 ## Targets and results
 
@@ -35,7 +35,12 @@ register stage to keep their slack once the clock tree is built.
 | line and branch coverage, tile and top | 90% | 100% and 100%, 99.2% and 96.0% | `signoff --only coverage` |
 | mutants caught, tile (all, control) | 85%, 70% | 100%, 90% | `signoff --only mutants` |
 | tile after routing: setup WNS at SS, hold at FF, router markers | met, met, 0 | -70.2 ps on 42 endpoints, +2.1 ps, 0 | `make tile-route` and a full `signoff run` on it, see runs/tile_route_clean.rst; the repair stage on the routed database was not finished |
-| tile sign-off, full run (func and shift) | SIGNOFF PASS | FAIL on slack, electrical (235 pins over the 320 ps slew limit at SS), gatesim (bench judged outputs before reset acted) and record; drc, lvs, equiv, ir, crossings passed | runs/tile_route_clean.rst |
+| tile sign-off, full run (func and shift) | SIGNOFF PASS | FAIL on slack and electrical (235 pins over the 320 ps slew limit at SS); the other 26 checks passed, gatesim among them | `signoff run signoff/odn_tile.toml --record`, runs/tile_signoff.rst |
+| tile utilization as the specification defines it, die area | 52% | 52.93%, die 9,934.9 um2 | `make tile-measure-utilization` on the routed tile |
+| tile SLVT share of cells | at most 28% | 0% | `make tile-measure-slvt` on the routed tile |
+| tile keep-out: cells, and shapes below M7 in the monitor box | none | 0 and 0 | `make tile-measure-keepout` on the routed tile |
+| tile clock insertion delay and skew, func | figures only | SS 248.0 to 329.5 ps, skew 81.5 ps; FF 132.0 to 187.5 ps, skew 55.5 ps | `make tile-measure-clocks` on the routed tile |
+| four-state reset simulation, tile netlist | no unknown control output | 5 passed, 0 failed | `make fourstate-netlist` (tile part) on the routed tile |
 | top after clock tree and routing, IR drop, DRC, LVS | the locked limits | not yet measured | |
 
 Figures name the run that made them; runs/runs.rst lists every run.
@@ -52,7 +57,12 @@ tool. Only `SIGNOFF PASS` from `signoff` counts as signed off.
 | `make ci` | the test command: bench and mutants at both levels, the tile through global placement with its checks, early sign-off at both levels, the floorplan check and its bad case, the four-state reset simulation |
 | `make tile-place`, `make top-place` | one level through global placement; every stage keeps a database and is redone only when its inputs' content changes |
 | `make fourstate` | four-state reset simulation of both levels in Icarus |
-| `make tile-route`, `make tile-eco`, `make tile-final`, `make tile-views` | the tile's clock tree, routing, slew and timing repair on the routed database, GDS, and its views for the top, one Liberty file a corner |
+| `make tile-route`, `make tile-final`, `make tile-views`, `make tile-images` | the tile's clock tree and routing, GDS, its views for the top (one Liberty file a corner, each in a session of its own) and the layout pictures |
+| `make tile-eco` | slew and timing repair on the routed tile; not in the chain, because its detailed route did not finish (runs/tile_eco.rst) |
+| `make top-cts`, `make top-grt`, `make top-route`, `make top-final`, `make top-images` | the top's clock tree, global and detailed routing, GDS with the tile's layout, and its pictures; `make top-check-test` shows the scan checks reject a bad stitching |
+| `make tile-measure`, `make top-measure` and their `-bad` targets | own measurements: utilization, SLVT share, keep-out, clock insertion delay and skew, IR maps at 1.25 times the workload's power; at the top also flat timing across the hierarchy |
+| `make fourstate-netlist` | the four-state reset simulation on the final netlists |
+| `make signoff` | every level to GDS, `signoff run` on each, then every own check; writes a table of steps, times and verdicts to build/signoff_summary.rst |
 | `make scan-shift-tile`, `make scan-shift-top`, `make mbist-netlist` | shift through every scan chain of the routed netlists, and March B on all eight banks through the TAP on the top netlist; each has a `-bad` target that must be rejected |
 
 `build/` is where every result goes; it may be a link to a cache folder.
