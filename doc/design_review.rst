@@ -101,7 +101,10 @@ Findings on the first plan
      - medium
      - The tile's IR analysis is fed at the points where the top's M8 straps
        land on its M7 straps.
-     - not yet run (tile IR analysis comes with routing)
+     - ``make tile-measure-ir``: the routed tile fed at the M8 landings of
+       the top's grid (tiles 0 and 4), 14.5 mW (1.25 times the sign-off
+       workload's 11.6 mW): VDD 0.599%, VSS 0.585% against 0.8%
+       (runs/odn_tile_ir_VDD.png)
    * - R11
      - 3,800 um2 of synthesized cells at 52% gave a 102 x 73 um tile; the
        8 to 24% growth from scan to routing put it at 56 to 65%.

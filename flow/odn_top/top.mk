@@ -67,12 +67,16 @@ $(TOP)/cts.done: $(TOP)/cts.hash
 	$(call top_report,cts,4_cts.odb)
 	cp $(TOP)/cts.hash $@
 
-# the flow's incremental repair is replaced by grt_repair.tcl, which gives
-# its reason
-TOP_GRT_SETTINGS = SKIP_INCREMENTAL_REPAIR=1 POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/odn_top/grt_repair.tcl
+# Global routing without the flow's repair. After slew repair on
+# global-route parasitics (829 buffers on 402 nets) the flow's incremental
+# route did not end in 35 minutes, and a whole second route overflowed by 1
+# or 2 tracks in 94 places along the operand strips, where the first route
+# of the same placement had none (runs/top_route.rst). Slew is left to
+# sign-off's electrical check in this pass.
+TOP_GRT_SETTINGS = SKIP_INCREMENTAL_REPAIR=1
 $(TOP)/grt.hash: $(TOP)/cts.done FORCE
 	@scripts/stamp.sh $@ "$$(cat $<) $(TOP_GRT_SETTINGS)" $(TOP_FLOW) flow/odn_top/grt.tcl \
-	  flow/odn_top/grt_repair.tcl flow/odn_top/supply.tcl
+	  flow/odn_top/supply.tcl
 
 $(TOP)/grt.done: $(TOP)/grt.hash
 	$(TOP_ORFS) $(TOP_GRT_SETTINGS) do-5_1_grt
