@@ -11,6 +11,21 @@ block is built in ASAP7 for a core clock of 1.125 GHz (889 ps) at SS, 0.63 V,
 Chaconne-ODN interface manual; this manual gives the structure, the pipeline
 and the derivation of sizes and margins.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit a62e504 ("Register the write and command ports,
+stitch and check the top's scan, and add the top's back-end stages"). From
+then on an RTL change needs a reason from a report, a review or a failing
+test. The runs of the first full pass found no fault that needs an RTL
+change: the tile's open items are repair in the flow, and the top's worst
+paths after its clock tree are the early clock pins of clock gates and the
+long wires of its first route (runs/top_route.rst), both in the flow. The
+one place where an RTL change could stand in for a flow fix is the enable of
+the write-beat clock gates, which a port reaches through one gate; if the
+clock tree cannot place those gates late enough, a report will give the
+reason to change it.
+
 Levels and units
 ----------------
 
@@ -216,8 +231,12 @@ ordering of the interface manual for every bank word. The sequencer holds one
 credit counter per tile, set to ``STAGE_DEPTH`` by reset and incremented by
 the tile's registered ``fill_credit``.
 
-Addresses of a frame are computed when the frame starts, from the core copy
-of the bank bases and the command's indices, and are held with the frame.
+Addresses of a frame are computed ahead of its start: each bank keeps the
+sum of its base (the core copy of the bank bases) and the head command's
+index in a register that loads at every edge from the command queue's head
+entry, so the sums are ready one edge after a command is written there and a
+frame start needs no adder. The frame's bank address
+registers load from these sums and hold them for the frame.
 
 Credit loop
 -----------

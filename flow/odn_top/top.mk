@@ -86,10 +86,12 @@ $(TOP)/grt.done: $(TOP)/grt.hash
 $(TOP)/route.hash: $(TOP)/grt.done FORCE
 	@scripts/stamp.sh $@ "$$(cat $<)" $(TOP_FLOW)
 
+# the routed database is checked before fill, as at the tile: the fill cells'
+# supply pins are joined only in the final stage
 $(TOP)/route.done: $(TOP)/route.hash
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/odn_top/check.tcl RUN_LOG_NAME_STEM=check_route_func \
-	  ODN_CHECK_STAGE=route ODN_CHECK_DB=5_route.odb ODN_CHECK_MODE=func
+	  ODN_CHECK_STAGE=route ODN_CHECK_DB=5_2_route.odb ODN_CHECK_MODE=func
 	cp $(TOP)/route.hash $@
 
 $(TOP)/final.hash: $(TOP)/route.done FORCE
