@@ -118,3 +118,13 @@ overflow, DRC is the router's count.
      - 503,143 at 30% of pass 0
      -
      - tile_eco.rst
+   * - top routed, full sign-off run with record
+     - odn_top
+     - GDS, signoff run
+     - -1,331.7
+     - -124,400 (sign-off's sum)
+     - -724.3
+     - 0
+     - 0
+     - 5,190
+     - top_route.rst, top_signoff.rst

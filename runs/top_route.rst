@@ -141,3 +141,11 @@ So the next top run needs the clock nets kept to the upper layers in global
 routing (set_routing_layers -clock), leaf clusters of less wire, and the
 slew repair after global routing back, with a route that accepts its small
 overflow for the detailed router to clear. None of these is in this run.
+
+Detailed routing
+----------------
+
+Detailed routing of try 4 on fourteen threads converged in nine passes
+(11,572; 1,166; 744; 36; 12; 9; 9; 11; 0 markers) in 31 minutes: 623,671 um of wire
+and 383,834 vias. The top's route check (on the database before fill) found no
+router marker.

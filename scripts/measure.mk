@@ -132,9 +132,10 @@ measure_flat = mkdir -p $(MEASURE); \
 
 TOP_FLAT_INPUTS = $(TOP)/results/$(TOP_FLAT_NETLIST) $(TILE_FLAT_NETLIST) $(TOP_PARASITICS) $(TILE_PARASITICS)
 TOP_FLAT_CASE = $(MEASURE_CASES)/odn_top_bad_flat
+# both corners run, and the target fails if either does
 top-measure-flat: $(TOP_FLAT_INPUTS)
-	@$(call measure_flat,SLOW); cat $$stem.txt; exit $$status
-	@$(call measure_flat,FAST); cat $$stem.txt; exit $$status
+	@$(call measure_flat,SLOW); cat $$stem.txt; slow=$$status; \
+	$(call measure_flat,FAST); cat $$stem.txt; [ $$slow -eq 0 ] && [ $$status -eq 0 ]
 top-measure-flat-bad: $(TOP_FLAT_INPUTS)
 	@$(call measure_flat,SLOW,$(TOP_FLAT_CASE).tcl); \
 	if [ $$status -eq 0 ]; then echo "measure_flat passed $(TOP_FLAT_CASE).tcl"; exit 1; fi; \

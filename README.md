@@ -11,13 +11,21 @@ IEEE 1149.1 TAP. The block is built in ASAP7 for a 1.125 GHz core clock
 (889 ps at SS, 0.63 V, 100 C), with two hardened levels: the tile `odn_tile`,
 placed eight times, and the top `odn_top`.
 
+![routed odn_top: eight tiles in two rows, the banks between them](runs/odn_top_routed.png)
 ![routed odn_tile: the monitor's keep-out box left of centre](runs/odn_tile_routed.png)
 
-The design is not signed off. The tile is routed to GDS and its full
-`signoff run` fails only slack (-70.2 ps at SS on 42 endpoints) and slew
-(235 pins over 320 ps at SS); both stand in signoff/pending. The top is
-taken from the tile's views through placement, scan stitching and clock
-tree to routing; its figures are in runs/top_route.rst.
+The design is not signed off. Both levels are routed to GDS with no router
+marker, and each has had a full `signoff run` in every mode
+(runs/tile_signoff.rst, runs/top_signoff.rst). The tile fails only slack
+(-70.2 ps at SS on 42 endpoints) and slew (235 pins over 320 ps at SS). The
+top, built on the tile's views, fails slack, slew, clocks, IR drop,
+crossings and structure: its first route has no repair after global routing
+and leaf clock wires of up to 1.5 ns slew (runs/top_route.rst). Every open
+item stands in signoff/pending.
+
+RTL freeze is declared at commit a62e504 (Chaconne-ODN specification, RTL
+freeze): from then on an RTL change needs a reason from a report, a review
+or a failing test.
 
 ## Targets and results
 
@@ -42,7 +50,17 @@ tree to routing; its figures are in runs/top_route.rst.
 | tile clock insertion delay and skew, func | figures only | SS 248.0 to 329.5 ps, skew 81.5 ps; FF 132.0 to 187.5 ps, skew 55.5 ps | `make tile-measure-clocks` on the routed tile |
 | tile static IR drop at 1.25 times the workload's power (14.5 mW), fed at the top's M8 landings | 0.8% | VDD 0.599%, VSS 0.585% (maps runs/odn_tile_ir_VDD.png, runs/odn_tile_ir_VSS.png) | `make tile-measure-ir`, with the landings from the top's global-route database and the power of runs/tile_signoff.rst |
 | four-state reset simulation, tile netlist | no unknown control output | 5 passed, 0 failed | `make fourstate-netlist` (tile part) on the routed tile |
-| top after clock tree and routing, IR drop, DRC, LVS | the locked limits | not yet measured | |
+| top sign-off, full run (func, mbist and shift) | SIGNOFF PASS | FAIL; see runs/top_signoff.rst for every check | `signoff run signoff/odn_top.toml --record` |
+| top setup and hold at SS, func, routed | met | -1,331.7 ps on 732 endpoints, hold -724.3 ps on 526 | runs/top_signoff.rst |
+| top die area and utilization as the specification defines it | figures for the outline | die 128,514.4 um2, 74.90% (cells and macros over core), standard cells 14.24% | `make top-measure-utilization` on the routed top |
+| top SLVT share of cells | at most 28% | 0% | `make top-measure-slvt` |
+| keep-out over each tile at the top: cells, shapes below M7 | none | 0 and 0 in 8 boxes | `make top-measure-keepout` |
+| top clock insertion delay and skew, func, SS | figures only | core_clk 536.1 to 1,459.3 ps (skew 923.2 ps), hclk skew 59.2 ps, tck skew 23.2 ps | `make top-measure-clocks` |
+| flat timing across the hierarchy, func, SS | met | setup -1,331.6 ps, hold -724.5 ps; across the tile boundary setup -966.5 ps, hold +40.1 ps | `make top-measure-flat` |
+| top static IR drop at 1.25 times the workload's power (176.1 mW) | the specification's | VDD 2.819%, VSS 191.6% (port buffers in the die-edge rows, off the grid); maps runs/odn_top_ir_VDD.png, runs/odn_top_ir_VSS.png | `make top-measure-ir` |
+| MBIST March B on all eight banks through the TAP, final top netlist (tiles as RTL) | all pass | 8 passed, 0 failed; the stuck-cell case fails bank 5 alone | `make mbist-netlist`, `make mbist-netlist-bad` |
+| scan shift through every chain, final netlists | all chains | 40 passed, 0 failed (32 tile chains through the tiles, top chains 32 to 39); the broken-chain case fails exactly its chains | `make scan-shift-top`, `make scan-shift-top-bad` (bad case run on the earlier stand-in netlist) |
+| four-state reset simulation, final netlists | no unknown control output | tile 5 passed; top 9 passed, with tck running and stopped | `make fourstate-netlist` |
 
 Figures name the run that made them; runs/runs.rst lists every run.
 
@@ -63,7 +81,7 @@ tool. Only `SIGNOFF PASS` from `signoff` counts as signed off.
 | `make top-cts`, `make top-grt`, `make top-route`, `make top-final`, `make top-images` | the top's clock tree, global and detailed routing, GDS with the tile's layout, and its pictures; `make top-check-test` shows the scan checks reject a bad stitching |
 | `make tile-measure`, `make top-measure` and their `-bad` targets | own measurements: utilization, SLVT share, keep-out, clock insertion delay and skew, IR maps at 1.25 times the workload's power; at the top also flat timing across the hierarchy |
 | `make fourstate-netlist` | the four-state reset simulation on the final netlists |
-| `make signoff` | every level to GDS, `signoff run` on each, then every own check; writes a table of steps, times and verdicts to build/signoff_summary.rst |
+| `make signoff` | every level to GDS, `signoff run` on each, then every own check; writes a table of steps, times and verdicts to build/signoff_summary.rst. Not yet run end to end from a clean checkout: the figures above come from its steps run one by one (runs/tile_signoff.rst, runs/top_signoff.rst) |
 | `make scan-shift-tile`, `make scan-shift-top`, `make mbist-netlist` | shift through every scan chain of the routed netlists, and March B on all eight banks through the TAP on the top netlist; each has a `-bad` target that must be rejected |
 
 `build/` is where every result goes; it may be a link to a cache folder.
