@@ -128,3 +128,23 @@ overflow, DRC is the router's count.
      - 0
      - 5,190
      - top_route.rst, top_signoff.rst
+   * - tile global-route trials: 280 ps slew limit, 60 ps setup margin, SLVT
+     - odn_tile
+     - global route
+     - +27.7 (A), +43.9 (B)
+     - 0
+     - +2.4 (A), -3.3 (B)
+     - 0
+     -
+     -
+     - tile_grt_margin.rst
+   * - top clock trial: leaf buffers at their registers, clock on M4 to M7
+     - odn_top
+     - global route
+     - -187.4 (routed top's tree: -1,021.7)
+     - -14,417.8
+     - -63.3 at SS
+     - 0
+     -
+     -
+     - top_clock_trial.rst
