@@ -66,8 +66,10 @@ Worst setup path with both changes: ``u_seq.read_slot[3]`` to
 313.9 ps of slew, a net that the repair after global routing would
 buffer. The worst hold path at FF is a clock skew of 100 ps between
 ``u_fill.g_bus[4]`` and ``u_fill.g_repeat[4]``, which hold repair after
-global routing would mend. The worst slew is still the scan enable at the
-fill clock gates' SE pins (5.3 ns), a net that no repair has buffered.
+global routing would mend. The worst slew is still at the clock gates' SE pins (5.3 ns): they
+hang on ``scan_mode``, one BUFx2 for 48 clock gates and 8 tile pins across
+the die, and the flow SDC keeps ``scan_mode`` at 0 by case analysis (only
+``scan_en`` is set free), so no repair buffers that net.
 
 Also seen
 ---------
@@ -88,5 +90,6 @@ Also seen
   -18.5 ps and -88.5 ps, far from the session's own figures, so figures
   here come only from the session that routed.
 
-Next top run: both changes, a routed scan enable tree to the clock gates,
-and a repair after global routing whose incremental route completes.
+Next top run: both changes, ``scan_mode`` set free in the flow SDC as
+``scan_en`` is, and a repair after global routing whose incremental route
+completes.
