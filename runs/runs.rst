@@ -148,3 +148,13 @@ overflow, DRC is the router's count.
      -
      -
      - top_clock_trial.rst
+   * - make signoff from a clean checkout, both levels
+     - both
+     - GDS, signoff run, own checks
+     - -70.2 (tile), -1,331.7 (top)
+     -
+     - +2.1 (tile), -724.3 (top, SS)
+     - 0
+     - 0
+     - 4,892 (tile), 5,190 (top)
+     - signoff_clean.rst

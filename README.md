@@ -15,13 +15,17 @@ placed eight times, and the top `odn_top`.
 ![routed odn_tile: the monitor's keep-out box left of centre](runs/odn_tile_routed.png)
 
 The design is not signed off. Both levels are routed to GDS with no router
-marker, and each has had a full `signoff run` in every mode
-(runs/tile_signoff.rst, runs/top_signoff.rst). The tile fails only slack
-(-70.2 ps at SS on 42 endpoints) and slew (235 pins over 320 ps at SS). The
-top, built on the tile's views, fails slack, slew, clocks, IR drop,
-crossings and structure: its first route has no repair after global routing
-and leaf clock wires of up to 1.5 ns slew (runs/top_route.rst). Every open
-item stands in signoff/pending.
+marker, and `make signoff` from a clean checkout rebuilt both and ran
+`signoff` in every mode in 5 hours on twelve threads: SIGNOFF OPEN at both
+levels, every failing item on signoff/pending (runs/signoff_clean.rst). The
+tile fails only slack (-70.2 ps at SS on 42 endpoints) and slew (235 pins
+over 320 ps at SS). The top, built on the tile's views, fails slack, slew,
+clocks, IR drop and levels: its first route has no repair after global
+routing and leaf clock wires of up to 1.5 ns slew (runs/top_route.rst). A
+trial at global route of moving misplaced leaf clock buffers and keeping
+clock nets to M4 and above took its setup from -1,021.7 to -187.4 ps and
+hold from -683.1 to -63.3 ps (runs/top_clock_trial.rst); it is not yet in
+the flow.
 
 RTL freeze is declared at commit a62e504 (Chaconne-ODN specification, RTL
 freeze): from then on an RTL change needs a reason from a report, a review
@@ -51,6 +55,7 @@ or a failing test.
 | tile static IR drop at 1.25 times the workload's power (14.5 mW), fed at the top's M8 landings | 0.8% | VDD 0.599%, VSS 0.585% (maps runs/odn_tile_ir_VDD.png, runs/odn_tile_ir_VSS.png) | `make tile-measure-ir`, with the landings from the top's global-route database and the power of runs/tile_signoff.rst |
 | four-state reset simulation, tile netlist | no unknown control output | 5 passed, 0 failed | `make fourstate-netlist` (tile part) on the routed tile |
 | top sign-off, full run (func, mbist and shift) | SIGNOFF PASS | FAIL; see runs/top_signoff.rst for every check | `signoff run signoff/odn_top.toml --record` |
+| whole sign-off from a clean checkout | SIGNOFF PASS at both levels | SIGNOFF OPEN at both levels; crossings and structure pass since (`signoff run --only crossings,structure`) | `make signoff`, runs/signoff_clean.rst |
 | top setup and hold at SS, func, routed | met | -1,331.7 ps on 732 endpoints, hold -724.3 ps on 526 | runs/top_signoff.rst |
 | top die area and utilization as the specification defines it | figures for the outline | die 128,514.4 um2, 74.90% (cells and macros over core), standard cells 14.24% | `make top-measure-utilization` on the routed top |
 | top SLVT share of cells | at most 28% | 0% | `make top-measure-slvt` |
@@ -81,7 +86,7 @@ tool. Only `SIGNOFF PASS` from `signoff` counts as signed off.
 | `make top-cts`, `make top-grt`, `make top-route`, `make top-final`, `make top-images` | the top's clock tree, global and detailed routing, GDS with the tile's layout, and its pictures; `make top-check-test` shows the scan checks reject a bad stitching |
 | `make tile-measure`, `make top-measure` and their `-bad` targets | own measurements: utilization, SLVT share, keep-out, clock insertion delay and skew, IR maps at 1.25 times the workload's power; at the top also flat timing across the hierarchy |
 | `make fourstate-netlist` | the four-state reset simulation on the final netlists |
-| `make signoff` | every level to GDS, `signoff run` on each, then every own check; writes a table of steps, times and verdicts to build/signoff_summary.rst. Not yet run end to end from a clean checkout: the figures above come from its steps run one by one (runs/tile_signoff.rst, runs/top_signoff.rst) |
+| `make signoff` | every level to GDS, `signoff run` on each, then every own check, the tile's beside the top's build; writes a table of steps, times and verdicts to build/signoff_summary.rst. From a clean checkout of 2dc8df6 on twelve threads: 5 hours, both levels SIGNOFF OPEN, the top's own flat timing and IR drop failing (runs/signoff_clean.rst) |
 | `make scan-shift-tile`, `make scan-shift-top`, `make mbist-netlist` | shift through every scan chain of the routed netlists, and March B on all eight banks through the TAP on the top netlist; each has a `-bad` target that must be rejected |
 
 `build/` is where every result goes; it may be a link to a cache folder.
