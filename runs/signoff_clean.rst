@@ -75,3 +75,20 @@ The crossings and structure items were open in this run; their
 [[crossing]] and [[allow]] entries came in the next commit and were run
 with ``signoff run --only crossings,structure`` on the same netlist, where
 both pass.
+
+Surviving mutants, listed here because no bench run yet kills them (the
+mutants check passes at both levels, 18 of 20 control mutants caught at
+each):
+
+* tile 107: rtl/odn_stage.v line 80, the B-write term of
+  ``u_stage.g_entry[2].written`` stuck at 0.
+* tile 110: rtl/odn_tile_ctrl.v line 37, ``u_ctrl.active`` stuck at 1 in
+  the frame's last-cycle term.
+* top 98: rtl/odn_ahb.v line 164, ``u_ahb.bus_reset`` stuck at 0 in the
+  snapshot's start condition.
+* top 100: rtl/odn_ahb.v line 177, the snapshot's load enable stuck at 1.
+
+Each needs a bench case that sees it: a B-fragment write into entry 2
+alone, a frame ended while the tile is idle, a bus reset in the middle of
+a configuration handshake, and a register write while a load is pending
+whose value must not reach the core copy.
