@@ -146,10 +146,10 @@ tile-check-routed: $(TILE)/final.done
 
 # views for the top, each Liberty file from a session with its corner alone
 TILE_VIEWS = $(TILE)/views
-$(TILE)/views.done: $(TILE)/final.done flow/odn_tile/views.tcl
+$(TILE)/views.done: $(TILE)/final.done flow/views.tcl
 	mkdir -p $(TILE_VIEWS)
 	for corner in slow typical fast; do \
-	  $(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/odn_tile/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	  $(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
 	    CORNERS=$$corner ODN_VIEWS=$(TILE_VIEWS) || exit 1; \
 	done
 	cp $(TILE)/results/6_final.gds $(TILE_VIEWS)/odn_tile.gds
@@ -213,6 +213,7 @@ tile-clean:
 include flow/odn_top/top.mk
 include scripts/checks.mk
 include scripts/measure.mk
+include flow/handoff.mk
 
 # every level to GDS, the signoff command on each, and the project's own
 # checks, with a table of times and verdicts in build/signoff_summary.rst

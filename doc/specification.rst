@@ -20,11 +20,12 @@ then on an RTL change needs a reason from a report, a review or a failing
 test. The runs of the first full pass found no fault that needs an RTL
 change: the tile's open items are repair in the flow, and the top's worst
 paths after its clock tree are the early clock pins of clock gates and the
-long wires of its first route (runs/top_route.rst), both in the flow. The
-one place where an RTL change could stand in for a flow fix is the enable of
-the write-beat clock gates, which a port reaches through one gate; if the
-clock tree cannot place those gates late enough, a report will give the
-reason to change it.
+long wires of its first route (run "top routed, full sign-off run with
+record"), both in the flow. The one place where an RTL change could stand in
+for a flow fix is the enable of the write-beat clock gates, which a port
+reaches through one gate. The clock tree alone cannot place those gates late
+enough (Clock tree), and neither an RTL change nor a new budget has been
+made for them.
 
 Levels and units
 ----------------
@@ -452,42 +453,362 @@ the period otherwise, as at the top.
 Floorplan
 ---------
 
-Tile. The outline is a 1.4:1 rectangle, long edges horizontal. It is sized
-from the tile trial run: 4,080 um2 of placed cells, 410 um2 more when the
-flops become scan flops, an estimated 160 um2 for the clock tree, hold
-buffers and late repair, and the monitor's 100 um2, together 4,750 um2. At
-52% that needs 9,133 um2 of core, 113.508 x 80.46 um, in a die of 115.668 x
-82.62 um. Operand pins lie on the north edge on M5 and M3, grouped by
-dot-product unit from west to east; fill, credit, configuration, clock,
-reset, monitor and scan pins on the south edge. The monitor sits with its
-centre a third of the core width from the west edge and half the height,
-inside a placement blockage with a 1.08 um halo; its LEF blocks M1 to M6 and
-V1 to V6 except at its signal pin on M4 at its edge, and its supply pins are
-on M7. The grid has M1 and M2 rails, M5 and M6 straps at 5.4 um pitch that
-stop at the keep-out, and M7 straps at 10.8 um pitch, which are the tile's
-supply pins.
+Tile. The outline is a 1.4:1 rectangle with its long edges horizontal. It is
+sized from run "tile with scan stitched": about 4,470 um2 of placed cells
+with scan flops, an estimated 420 um2 for the clock tree, hold buffers and
+late repair, 40 um2 of taps and the monitor's 100 um2, together 5,030 um2.
+A core of 304 rows of 2,144 sites (115.776 x 82.08 um, 9,502.9 um2) holds
+that at 52.9%. With a margin of four rows (1.08 um) on every side the die is
+117.936 x 84.24 um. Run "tile sign-off, full run with record" measured the
+die at 9,934.9 um2 and the core at 9,502.9 um2.
 
-Top. Two rows of four tiles face a horizontal spine, the south row mirrored
-(MX) so that both spine edges face the middle. The tile pitch is 120.096 um,
-a tile width plus a 4.43 um channel, so the die is 475.956 um wide. From the
-south: one row of margin, an operand strip of 1.89 um, a tile, the
-92.34 um spine, a tile, the strip and the margin, 261.9 um in all. The
-strips hold the buffers that drive the 8,200 operand ports, so the tiles sit
-2.2 um inside the north and south die edges. The spine is the bank height,
-84 um, plus 15 rows above and below for the read and repeater registers and
-hold buffers. Column *c* holds banks *c* and *c* + 4 back to back under tiles
-*c* and *c* + 4, bank *c* with its pins to the west and bank *c* + 4 mirrored with
-its pins to the east. Every pin other than the operands is on the west edge
-within the spine. M8 and M9 carry power only, meshed over the die and fed
-from bumps at 40 um pitch; the tiles join it from their M7 straps and the
-banks from M5.
+The monitor's centre lies a third of the core width from the core's west
+edge and at half the core height, rounded to the site and row grid. The
+monitor is then moved off the row grid until its alert pin, which is one wire
+wide, lies on an M4 track, because the router reaches such a pin only on a
+track. It stands inside a placement blockage with a halo of four rows
+(1.08 um). Its LEF blocks M1 to M6 and V1 to V6 except at its signal pin on
+M4 at its edge, and its supply pins are on M7.
+
+Operand pins lie on the north edge, alternating between M5 and M3 and
+grouped by dot-product unit from west to east, with ``op_valid`` at the
+middle. Scan, configuration, reset, fill and credit pins lie on the south
+edge, with ``mon_alert`` beside the monitor and ``core_clk`` at the middle.
+Signals are routed on M2 to M6.
+
+Top. Two rows of four tiles face a horizontal spine, the north row in R0 and
+the south row mirrored (MX), so that both spine edges face the middle. The
+outline follows from the tile's and the bank's abstracts. The tile pitch is the tile width plus two row halos of 2.16 um, 122.256 um. That
+is a whole number of 0.144 um track steps, so the tile pins stay on the
+top's M3 and M5 tracks, and the 4.32 um channels hold no row and so no tap.
+The die is three pitches and one tile wide, 484.704 um. Its height is
+counted in rows of 0.27 um:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 14 54
+
+   * - part
+     - rows
+     - height
+     - sized by
+   * - margin, at each die edge
+     - 1
+     - 0.27 um
+     - rails on the die edge, which lose their vias
+   * - operand strip, in each row of tiles
+     - 7
+     - 1.89 um
+     - one BUFx2 (0.27 um wide) for each of a tile's 1,025 operand pins at
+       half density over the tile width (5 rows), and the 0.54 um row halo
+       next to the tiles (2 rows)
+   * - tile, in each row of tiles
+     - 312
+     - 84.24 um
+     - the tile's height
+   * - spine
+     - 342
+     - 92.34 um
+     - the bank height of 84 um (312 rows), and 15 rows above and below for
+       the row buses and the repeater registers under each tile
+
+The die is 982 rows high (2 + 14 + 624 + 342), 484.704 x 265.14 um, and run
+"top routed, full sign-off run with record" measured it at 128,514 um2. The
+tiles sit 2.16 um inside the north and south die edges.
+
+Column *c* holds tile *c* in the north row, tile *c* + 4 in the south row,
+and banks *c* and *c* + 4 back to back at the middle of the tile width,
+centred in the spine. Bank *c* (16.72 x 84 um) has its pins to the west and
+bank *c* + 4 is mirrored (MY) with its pins to the east. Each operand pin
+lies on the north or south die edge straight beyond the tile pin that it
+serves and on that pin's layer (M3 or M5). All other pins are on the west
+edge within the spine, alternating between M4 and M6, in the order given in
+the Chaconne-ODN integration notes, Pins and layers. Signals are routed on
+M2 to M7, and M8 and M9 carry the supply alone.
+
+Power grid
+----------
+
+Tile. The tile's supply pins are its M7 straps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 58
+
+   * - layer
+     - width
+     - pitch
+     - use
+   * - M7
+     - 0.544 um
+     - 10.8 um
+     - supply pins, one VDD and VSS pair centred on the monitor's M7 supply
+       pins and no other strap across the monitor
+   * - M6
+     - 0.288 um
+     - 5.4 um
+     - straps, stopped at the keep-out
+   * - M5
+     - 0.12 um
+     - 5.4 um
+     - straps, stopped at the keep-out
+   * - M1, M2
+     - 0.018 um
+     - 0.54 um
+     - rails along every row
+
+Vias join M1 to M2, M2 to M5 (a stack of V2 to V4 where a strap crosses a
+rail of its net), M5 to M6 and M6 to M7.
+
+Top. The top's supply pins are its M9 straps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 58
+
+   * - layer
+     - width
+     - pitch
+     - use
+   * - M9
+     - 1.6 um
+     - 8.0 um
+     - supply pins, VDD and VSS 4 um apart and aligned to the bumps
+   * - M8
+     - 0.6 um
+     - 2.0 um
+     - mesh over the whole die, landing on the tiles' M7 pins
+   * - M7
+     - 0.544 um
+     - 10.8 um
+     - carries the M8 mesh down to M6
+   * - M6
+     - 0.288 um
+     - 10.8 um
+     - straps, cut back at the tiles
+   * - M5
+     - 0.12 um
+     - 10.8 um
+     - straps, cut back at the tiles, landing on the banks' M4 supply pins
+   * - M1, M2
+     - 0.018 um
+     - 0.54 um
+     - rails along every row
+
+The bumps form a 40 um array centred on the die, 12 columns by 6 rows, with
+VDD where column plus row is even, so the nets alternate in both directions.
+With the M9 pitch every bump has two straps of its own net under it, and
+sign-off is fed at three points on each of them.
+
+The M8 pitch puts both nets over every band of rows, the 2.16 um between a
+tile row and its die edge included. Where an M8 strap crosses a tile's M7
+strap of the same net, the two are joined by vias, and these landings are
+the points at which the tile is fed. M7 carries the mesh down to M6 because
+vias straight from M8 to M5 put a V6 landing on M6 every 2 um along each M5
+strap, and the spine's buses, which cross the banks on M6 alone, overflowed
+there. M5 and M6 stand at twice the tile's pitch because each M5 strap takes
+a stack of V2 to V4 at every rail of its net, which closes M3 under the
+strap and breaks M4 at each rail.
+
+Two additions complete the grid after it is built. The rows' outer rails
+lie on the core's north and south edges under the operand strips, and each
+M5 strap there is cut at the tile and trimmed one rail short of the edge.
+Each such stub is carried on to the edge rail and joined to it with the via
+stack used in the gaps between tiles, because the port buffers on those
+rails would otherwise be fed through up to 480 um of rail. The rows also end
+2.16 um short of each bank pair, and the nearest M5 strap can fall just
+beyond the row end, where it meets no rail. A VDD and a VSS strap on M5
+therefore run over the last micron of the rows on the outer side of each
+bank pair, 16 straps in all, each joined to every rail and M6 strap of its
+net that it crosses.
+
+IR drop. The static drop on each rail must stay within 3% at 1.25 times the
+sustained workload's power, everywhere, and the drops of the two levels add.
+Sign-off's IR check analyses the workload's power itself, so the levels'
+sign-off limits share the target out at that power, as 0.8% for the tile
+and 1.6% for the top. Their sum, 2.4%, is 3% divided by 1.25, since a static drop
+scales with the current. The project's own measurement (``make
+tile-measure-ir``, ``make top-measure-ir``) analyses 1.25 times the
+workload's power and therefore applies the same shares scaled by 1.25:
+
+.. list-table::
+   :header-rows: 1
+
+   * - analysis
+     - power
+     - tile
+     - top
+     - both levels
+   * - sign-off's IR check
+     - the workload's
+     - 0.8%
+     - 1.6%
+     -
+   * - own measurement
+     - 1.25 times the workload's
+     - 1.0%
+     - 2.0%
+     - 3.0%
+
+The own measurement takes each cell's power from sign-off's power run of
+the workload on the final netlist, 3.5 mW for each bank and the tile's own
+figure for each tile, at a supply of 0.7 V. The tile is fed at the top's M8
+landings on its M7 pins and the top at its bumps. The tile's drop within
+5 um of the keep-out is reported as well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 12 36
+
+   * - figure
+     - VDD
+     - VSS
+     - run
+   * - tile at 1.25 times the power, routed tile of the clean run
+     - 0.599%
+     - 0.585%
+     - "make signoff from a clean checkout, both levels"
+   * - top at 1.25 times the power, with both additions, on a copy of the
+       routed database
+     - 1.466%
+     - 1.332%
+     - "top IR: die-edge rails joined, straps beside the banks, on a copy of
+       the routed database"
+   * - tile and top together, the same
+     - 2.065%
+     - 1.917%
+     - the same
+   * - top at the workload's power, sign-off's IR check on a routed build
+       of the present top flow
+     - 0.98%
+     - 1.00%
+     - "top: the build above routed, partial sign-off run (ir, clocks,
+       electrical, slack)"
+
+Clock tree
+----------
+
+Both levels build their trees in the flow's clock tree stage from BUFx12,
+BUFx8 and BUFx4 (RVT). Clock wires are estimated with the resistance and
+capacitance of M5 in place of the platform's default for clock wires, which
+is three times as resistive (51 ohm/um), because the trees are routed on the
+upper layers. Every input and output delay counts from the mean arrival of
+its clock at the level's registers, with clock gates and macros not counted,
+so the tree's insertion delay is part of the reference and not of the
+budget. The constraints are therefore read again once the tree is built, and
+timing is repaired against them.
+
+Tile. ``core_clk`` enters at the middle of the spine edge and reaches the
+tile's flops directly or through the 32 clock gates of the staging words.
+No run record gives the tile's insertion delay or skew. The measurement of
+the clean run's routed tile is listed in the README, Targets and results.
+The tile flow that followed the clean run has not been routed (run "tile:
+detailed route of the flow above"), so it has no clock figure.
+
+Top. The tree of ``core_clk`` feeds the top's registers, its clock gates and
+the eight tiles' ``core_clk`` pins. ``hclk`` and ``tck`` have trees of their
+own. Three steps around the tree builder shape it:
+
+#. The banks' clock pins are taken off the net before the tree is built.
+   The tree builder would put them on the macro tree with the tiles and
+   balance them to the tiles' insertion delay, well ahead of the bank
+   registers.
+#. After the tree is built, every leaf buffer that drives only registers
+   and clock gates and lies more than 10 um from the centre of its sinks is
+   moved to that centre. The tree builder puts each leaf buffer on its
+   branch point, and where that falls inside a bank the buffer is legalised
+   to the bank's edge, up to 45 um from its registers.
+#. Each bank's clock pin is then fed by a BUFx12 of its own, placed at the
+   bank's write-data clock gate and driven from that gate's clock input, so
+   that the bank is clocked just ahead of its data registers and its 128
+   data inputs need little hold repair.
+
+Global routing keeps the clock nets on M4 to M7, because on M2 and M3 a
+leaf wire has twice the resistance that the tree was built for.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 20 36
+
+   * - figure, ``core_clk``, func
+     - value
+     - run
+   * - mean arrival at the top's registers, after global routing
+     - 749.9 ps
+     - "top: flow of commit 5df6ebd with repair after global routing in
+       its own session, clean run's tile views"
+   * - arrival at the tiles' clock pins, the same
+     - 382.0 to 434.4 ps
+     - the same
+   * - largest distance of a port register from the mean arrival, routed,
+       SS
+     - 103.3 ps (5 of 598 over 44.45 ps)
+     - "top: the build above routed, partial sign-off run (ir, clocks,
+       electrical, slack)"
+
+Both builds have the present clock tree flow and the tile views of the clean
+run. No insertion delay or skew of the whole routed tree is recorded for
+them.
+
+The clock pins of the write-beat clock gates arrive about 290 ps ahead of
+the registers' mean arrival, because their gated branches are four levels
+deep (290 registers behind each gate). Their enables, which ``wr_valid``
+reaches through one gate after its 445 ps budget, therefore missed setup by
+about 110 ps on the clock tree database (run "top: flow of commit 5df6ebd
+with repair after global routing in its own session, clean run's tile
+views"). The enable and the paths that the gated registers launch have only
+2.7 ps (gate 0) and 24.0 ps (gate 1) to share between them, so the tree
+alone cannot close these gates.
 
 Scan
 ----
 
-Scan uses mux-D flops (SDFHx1 in place of DFFHQNx1), stitched by location
-after placement. Each tile has four chains, straight to the top's scan ports
-``scan_in[4t+3:4t]`` and ``scan_out[4t+3:4t]``; the top's own ``core_clk``
-flops form seven chains and its ``hclk`` flops one, each at most 1,500 flops.
-The TAP and its flops are not scanned. No chain ends on a synchronizer's
-first stage. The stitching is not built yet.
+Scan uses mux-D flops. After the floorplan every DFFHQNx flop of the tile,
+and every ``core_clk`` and ``hclk`` flop of the top, is replaced by its scan
+twin of the same drive (SDFHx1 for DFFHQNx1), with SE on ``scan_en``. The
+chains are stitched by location after global placement, at the tile after
+the operand registers have moved onto their last gate. Each flop's QN drives
+the next flop's SI, so every flop inverts the shifted data, and a chain
+inverts it overall when it holds an odd number of flops. No lock-up latch is
+used, since every chain stays within one clock and its rising edge. A BUFx2
+is placed at each scan port of a level's own chains and at ``scan_mode``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 11 14 45
+
+   * - level
+     - ports
+     - clock
+     - flops per chain
+     - order
+   * - odn_tile
+     - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - ``core_clk``
+     - 1,415 to 1,416
+     - The flops are split into four equal bands from south to north, one
+       a chain. Each chain crosses its band from west to east in columns
+       5.4 um wide, up one column and down the next, from ``scan_in`` at
+       the west end of the spine edge to ``scan_out`` at its east end.
+   * - odn_top
+     - ``scan_in[38:32]``, ``scan_out[38:32]``
+     - ``core_clk``
+     - 981
+     - The clock's flops are split into equal bands from south to north,
+       one a chain. Each chain runs east along the lower half of its band
+       and back west along the upper half to its ports on the west edge.
+   * - odn_top
+     - ``scan_in[39]``, ``scan_out[39]``
+     - ``hclk``
+     - 284
+     - as above
+
+The flop counts are those of runs "tile with scan stitched" and "top
+routed, full sign-off run with record". The tile's chains pass through the
+top unchanged, from ``scan_in[4t+b]`` to tile *t*'s ``scan_in[b]`` and from
+its ``scan_out[b]`` to ``scan_out[4t+b]``, so the top has 40 chains. The
+top's stitching stops with an error on a chain over 1,500 flops. A
+synchronizer's first stage that would end a chain is moved one place up
+it, so that no chain ends on one. The TAP and its ``tck`` flops, the banks
+and the monitors are not scanned. Each level's flow writes the order of its
+chains (chain, position and instance) beside its netlist.

@@ -7,8 +7,8 @@ define_pdn_grid -name top -voltage_domains CORE -pins M9
 
 # rails and the spine's straps, cut back by the tiles' obstructions. Each
 # M5 strap takes a stack of V2 to V4 at every rail of its net, which closes
-# M3 under it and breaks M4 at each rail, so the straps stand at 10.8 um as
-# in the tile, where 5.4 um left most routing markers on M2 to M4.
+# M3 under it and breaks M4 at each rail, so the spine's straps stand at
+# 10.8 um, twice the tile's pitch.
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3

@@ -11,11 +11,11 @@ set views $::env(ODN_VIEWS)
 rename set_driving_cell odn_set_driving_cell
 proc set_driving_cell {args} {}
 set ::clock_tree_built 1
-read_sdc $::env(ODN_FLOW_SDC)
+read_sdc [expr {[info exists ::env(ODN_VIEWS_SDC)] ? $::env(ODN_VIEWS_SDC) : $::env(ODN_FLOW_SDC)}]
 rename set_driving_cell {}
 rename odn_set_driving_cell set_driving_cell
 
-write_timing_model -library_name odn_tile_$corner $views/odn_tile_$corner.lib
+write_timing_model -library_name $::env(DESIGN_NAME)_$corner $views/$::env(DESIGN_NAME)_$corner.lib
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $views/odn_tile.lef
+  write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef
 }
