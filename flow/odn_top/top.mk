@@ -108,7 +108,7 @@ $(TOP)/final.done: $(TOP)/final.hash
 
 # layout pictures of the placed and the routed top
 TOP_IMAGES = $(TOP)/images
-$(TOP)/images.done: $(TOP)/final.done scripts/layout_image.py
+$(TOP)/images.done: $(TOP)/final.done $(TILE)/images.done scripts/layout_image.py scripts/placement_image.py
 	mkdir -p $(TOP_IMAGES)
 	$(TOP_ORFS) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl RUN_LOG_NAME_STEM=placed_def \
 	  ODB_FILE=$(TOP)/results/3_place.odb DEF_FILE=$(TOP)/results/3_place.def
@@ -117,6 +117,9 @@ $(TOP)/images.done: $(TOP)/final.done scripts/layout_image.py
 	  -rd layout=$(TOP)/results/3_place.def -rd image=$(TOP_IMAGES)/odn_top_placed.png
 	klayout -zz -r scripts/layout_image.py -rd tech=$(TOP)/objects/klayout.lyt -rd layers=$(LAYOUT_COLOURS) \
 	  -rd layout=$(TOP)/results/6_final.gds -rd image=$(TOP_IMAGES)/odn_top_routed.png
+	klayout -zz -r scripts/placement_image.py -rd def=$(TOP)/results/3_place.def \
+	  -rd lefs="$$($(TOP_ORFS) print-SC_LEF print-ADDITIONAL_LEFS | sed 's/^[A-Z_]*://') views/odn_monitor.lef" \
+	  -rd tile_def=$(TILE)/results/3_place.def -rd image=$(TOP_IMAGES)/odn_top_placed_full.png
 	touch $@
 
 top-images: $(TOP)/images.done
