@@ -707,13 +707,18 @@ detailed route of the flow above"), so it has no clock figure.
 
 Top. The tree of ``core_clk`` feeds the top's registers, its clock gates and
 the eight tiles' ``core_clk`` pins. ``hclk`` and ``tck`` have trees of their
-own. Three steps around the tree builder shape it:
+own. Four steps around the tree builder shape it:
 
 #. The banks' clock pins are taken off the net before the tree is built.
    The tree builder would put them on the macro tree with the tiles and
    balance them to the tiles' insertion delay, well ahead of the bank
    registers.
-#. After the tree is built, every leaf buffer that drives only registers
+#. After the tree is built, a leaf whose registers fall into two groups
+   more than 15 um apart gets a second buffer of the same cell, on the same
+   input, for one group. The tree builder clusters a gated clock's
+   registers without regard to the banks, and such a leaf's wire ran around
+   a bank pair (run "top: leaf clock buffers split at the banks").
+#. Every leaf buffer that drives only registers
    and clock gates and lies more than 10 um from the centre of its sinks is
    moved to that centre. The tree builder puts each leaf buffer on its
    branch point, and where that falls inside a bank the buffer is legalised
@@ -766,8 +771,7 @@ Scan
 Scan uses mux-D flops. After the floorplan every DFFHQNx flop of the tile,
 and every ``core_clk`` and ``hclk`` flop of the top, is replaced by its scan
 twin of the same drive (SDFHx1 for DFFHQNx1), with SE on ``scan_en``. The
-chains are stitched by location after global placement, at the tile after
-the operand registers have moved onto their last gate. Each flop's QN drives
+chains are stitched by location after global placement. Each flop's QN drives
 the next flop's SI, so every flop inverts the shifted data, and a chain
 inverts it overall when it holds an odd number of flops. No lock-up latch is
 used, since every chain stays within one clock and its rising edge. A BUFx2

@@ -5,6 +5,75 @@
 # 7 and clocked them 200 ps late.
 set block [ord::get_db_block]
 
+# The tree builder clusters a gated clock's registers without regard to the
+# banks, so one leaf can serve registers on both sides of a bank pair. Its
+# wire then runs around the pair (g_read[1]: 34 fF, 137 ps of slew and
+# 43 ps of wire delay in the extraction, against 4 ps estimated at
+# placement), and the late registers missed hold from the bank by 77 ps.
+# A leaf whose registers lie in two groups more than 15 um apart gets a
+# second buffer of the same cell on the same input for one of the groups.
+proc odn_leaf_sinks {inst} {
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    return {}
+  }
+  set sinks {}
+  foreach iterm [[$output getNet] getITerms] {
+    if {![$iterm isInputSignal] && ![$iterm isClocked]} {
+      continue
+    }
+    set sink [$iterm getInst]
+    if {$sink eq $inst} {
+      continue
+    }
+    if {[string match clkbuf_* [$sink getName]] || [[$sink getMaster] isBlock]} {
+      return {}
+    }
+    set box [$sink getBBox]
+    lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  return $sinks
+}
+
+set split 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set sinks [odn_leaf_sinks $inst]
+  if {[llength $sinks] < 2} {
+    continue
+  }
+  set gap 0
+  foreach axis {1 2} {
+    set sorted [lsort -integer -index $axis $sinks]
+    for {set i 1} {$i < [llength $sorted]} {incr i} {
+      set distance [expr {[lindex $sorted $i $axis] - [lindex $sorted [expr {$i - 1}] $axis]}]
+      if {$distance > $gap} {
+        set gap $distance
+        set group [lrange $sorted $i end]
+      }
+    }
+  }
+  if {$gap <= 15000} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block [$inst getMaster] [$inst getName]_split]
+  set net [odb::dbNet_create $block [[[$inst findITerm Y] getNet] getName]_split]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$inst findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  foreach sink $group {
+    set iterm [lindex $sink 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $buffer setLocation {*}[$inst getLocation]
+  $buffer setPlacementStatus PLACED
+  incr split
+}
+puts "clock: $split leaves split across a gap of more than 15 um"
+
 # The tree builder puts each leaf buffer on its branch point, and where that
 # falls inside a bank the legaliser sets it at the bank's edge, up to 45 um
 # from its registers on the bank's other side: such leaf wires reached

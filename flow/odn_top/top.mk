@@ -73,9 +73,11 @@ $(TOP)/cts.done: $(TOP)/cts.hash
 # build (829 buffers on 402 nets) and stopped with GRT-0228 in a trial
 # (runs/top_route.rst, runs/top_clock_trial.rst). Buffer removal is kept out
 # of that repair: in its first trial it took out 144 of the slew buffers on
-# the write data nets to the banks, which then reached 925 ps.
+# the write data nets to the banks, which then reached 925 ps. Setup is
+# repaired with 30 ps of margin, because the scan ports between the west edge
+# and the far tiles lost about 50 ps from global to detailed routing.
 TOP_GRT_SETTINGS = SKIP_INCREMENTAL_REPAIR=1
-TOP_GRT_REPAIR_SETTINGS = SKIP_BUFFER_REMOVAL=1
+TOP_GRT_REPAIR_SETTINGS = SKIP_BUFFER_REMOVAL=1 SETUP_SLACK_MARGIN=30
 $(TOP)/grt.hash: $(TOP)/cts.done FORCE
 	@scripts/stamp.sh $@ "$$(cat $<) $(TOP_GRT_SETTINGS) $(TOP_GRT_REPAIR_SETTINGS)" $(TOP_FLOW) \
 	  flow/odn_top/grt.tcl flow/odn_top/grt_repair.tcl flow/odn_top/supply.tcl
