@@ -69,7 +69,7 @@ $(TILE)/floorplan.done: $(TILE)/floorplan.hash
 
 $(TILE)/place.hash: $(TILE)/floorplan.done FORCE
 	@scripts/stamp.sh $@ "$$(cat $<)" $(TILE_FLOW) flow/odn_tile/supply.tcl flow/odn_tile/global_place.tcl \
-	  flow/odn_tile/op_registers.tcl flow/odn_tile/scan_chains.tcl
+	  flow/odn_tile/scan_chains.tcl
 
 $(TILE)/place.done: $(TILE)/place.hash
 	$(TILE_ORFS) do-place
