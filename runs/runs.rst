@@ -208,3 +208,23 @@ overflow, DRC is the router's count.
      - 0
      -
      - top_closure.rst
+   * - tile: operand registers left in place, routed (flow of commit ee552e7), full sign-off run
+     - odn_tile
+     - GDS, signoff run
+     - +7.2
+     - 0
+     - +2.4
+     - 0
+     - 0 after 14 passes
+     - 4,958.7 (cells)
+     - tile_closure.rst
+   * - top: leaf clocks split at the banks, 30 ps margin at global route, clean run's tile views
+     - odn_top
+     - global route
+     - -129.9
+     - -902.5
+     - -20.3 (both corners)
+     - 0
+     -
+     -
+     - top_closure.rst

@@ -118,3 +118,104 @@ registers gathered onto the crossbar's last gates, the extra hold buffers,
 or the scaled wires' repair) was not separated in this session, so no
 routed setup figure exists for this flow yet. The next tile build is judged
 on the congestion map at global routing first.
+
+Operand registers left in place
+-------------------------------
+
+The placed databases were compared by pins per 10 x 10 um bin, with taps
+and fill left out. The band over the crossbar holds about 2,700 pins a bin
+in the clean run's tile. With the 1,024 operand registers gathered onto
+their last gates it rose to 2,800 to 3,040 pins in 19 bins, while the
+north strip that the registers left fell to 740 to 1,300. The markers of
+the stopped route lay in the same band (1,386 after its eleventh pass, all
+at y 40 to 80 um).
+
+Two builds were then placed side by side from the same floorplan:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - registers left in place
+     - registers moved, other cells spread again around them
+   * - bins over 2,800 pins, most pins in a bin
+     - 2, 2,853
+     - 0, 2,491
+   * - operand registers to their last gate, mean
+     - not measured (27.3 um before the move in the earlier build)
+     - 3.3 um
+   * - setup WNS at SS after the tree, flow check
+     - +35.6 ps
+     - +56.2 ps
+   * - global route: M2, M3 use, wire
+     - 63.1%, 61.0%, 462,647 um
+     - 69.1%, 68.5%, not read
+   * - repair at global route, end
+     - +12.8 ps (scaled wires)
+     - stopped at global route
+
+The second build spread the other cells with the operand registers fixed
+on their gates (a second global placement without initial placement). It
+gained 20 ps after the tree, but its wires grew by the length from the
+registers back to their pins, and M2 and M3 reached 69% and 68% at global
+routing, more than the build that did not converge. It was stopped there,
+and the first build was routed. A plain re-spread from the moved places
+(global placement without initial placement, registers free) put the
+registers back 27.8 um from their gates, as before the move.
+
+The flow therefore leaves the operand registers where global placement
+puts them (flow/odn_tile/global_place.tcl only stitches the chains now),
+and keeps the other changes above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, registers left in place
+     - value
+   * - global route: setup WNS at SS, flow check, platform wires
+     - +2.0 ps
+   * - global route: hold WNS at FF, flow check
+     - +4.7 ps
+   * - hold buffers at global route
+     - 432, then 9
+   * - detailed route, seven threads
+     - 0 markers after 14 passes
+   * - markers after each pass
+     - 42,553, 22,297, 22,386, 4,606, 1,698, 764, 486, 267, 151, 78,
+       50, 31, 31, 0
+   * - routed, extracted: setup WNS at SS, func (flow check)
+     - +7.2 ps
+   * - routed, extracted: hold WNS at FF, func (flow check)
+     - +2.4 ps
+   * - cells, area, LVT share
+     - 32,112, 4,958.7 um2, 27.3% (no SLVT)
+
+
+Sign-off of the routed tile
+---------------------------
+
+``signoff run signoff/odn_tile.toml -j 3`` on that build (scratch checkout
+of the flow, 17 minutes), every check run:
+
+.. code-block:: text
+
+   FAIL  slack        30 of 31 items passed
+           fail pending/setup/func/SS: nothing fails under the pending row
+           odn_tile:slack:setup/func/SS: remove the row
+   OPEN  electrical   11 of 13 items passed
+           fail slew/func/SS: 16 pins over; worst
+           u_stage.g_entry[3].g_word[2].u_b_gate.u_icg/SE 0.3364 ns (at most 0.32)
+   FAIL  record       setup_slack_ns: 0.007185, recorded as -0.070203
+   SIGNOFF FAIL odn_tile (not signed off): 25 passed; failed: slack, record;
+           open: electrical
+
+(The slack line is the check's own summary of its 31 items; setup and hold
+pass in func and shift at every corner, and the item that fails is the stale
+pending row.) Sign-off's figures: setup slack +7.2 ps, hold slack +2.4 ps,
+11.58 mW, 391,230 um of wire, 4,958.7 um2 of cells in a die of 9,934.9 um2.
+The clean run's 235 slew pins at SS came down to 16, all of them the SE
+pins of the 16 B-word clock gates of the staging entries, on one buffer of
+``scan_mode``. The func SDC holds ``scan_mode`` at 0, and the flow SDC read
+it the same way, so repair never saw that net. The flow SDC now leaves
+``scan_mode`` free with its paths false, as the top's does, and the tile is
+built again from synthesis with it.

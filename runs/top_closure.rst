@@ -208,3 +208,65 @@ fill's read registers, whose gated clocks arrive late, and from bank data
 registers into the fill's scan links. The worst setup paths are the scan
 ports between the west edge and the tiles, which the specification's 40%
 budget leaves 356 ps for.
+
+Leaf clocks split at the banks
+------------------------------
+
+The worst hold path of the routed build was read with its SPEF and with the
+placement estimate on the same database (func, SS)::
+
+                                     extracted    estimated
+    clkbuf_bank_1/Y, bank 1's clock    463.8 ps     549.0 ps
+    rd_out[45] at the register's D     702.8 ps     803.2 ps
+    register clock pin, slew           137 ps       28 ps
+    register clock pin, arrival        772.6 ps     780.2 ps
+    hold slack                         -76.9 ps     +44.2 ps
+
+The register's leaf buffer (``clkbuf_4_3__f`` of ``u_fill.g_read[1]``)
+stood above the bank pair and drove two registers at x 160 um and two at x
+200 um, on both sides of banks 1 and 5. Its routed wire carried 33.8 fF and
+43 ps of delay, where the estimate had 4 ps. The tree builder had built 40
+such leaves whose registers span more than 30 um, up to 102 um, most of
+them on the fill's gated clocks.
+
+A smaller clustering diameter (CTS_CLUSTER_DIAMETER of 25 um) changed only
+the ungated tree: 43 leaves still spanned more than 30 um, because the
+gated clocks' subtrees are built level by level. flow/odn_top/clock.tcl
+now splits a leaf whose registers fall into two groups more than 15 um
+apart: the larger gap along x or y decides the groups, and the second group
+gets a new buffer of the same cell on the same input, which the next step
+moves to its registers like every other leaf buffer. The same build,
+started again from the tree (clean run's tile views, seven threads), with
+30 ps of setup margin in the repair after global routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - flow of commit 5df6ebd
+     - leaves split, 30 ps margin
+   * - leaves split
+     -
+     - 45
+   * - leaves spanning more than 30 um
+     - 40
+     - 7 (at most 50.1 um)
+   * - after the tree: setup WNS / TNS at SS, func
+     - -95.2 / -491.1 ps
+     - -96.4 / -515.0 ps
+   * - global route, before repair: setup WNS, hold WNS
+     - -162.9, -56.1 ps
+     - -184.3, -44.4 ps
+   * - global route, after repair and a fresh route: setup WNS / TNS
+     - -107.4 / -1,170.5 ps
+     - -129.9 / -902.5 ps
+   * - the same, hold WNS
+     - -60.0 ps
+     - -20.3 ps
+   * - hold buffers in the repair
+     - 1,150
+     - 1,152
+
+The worst setup endpoints after repair are the write beat clock gates'
+enables (``u_wrport.u_beat_gate_1.u_icg/ENA``), as before; the margin makes
+the repair work on them longer without closing them.
