@@ -228,3 +228,13 @@ overflow, DRC is the router's count.
      -
      -
      - top_closure.rst
+   * - top of commit 264b63a on the routed tile's new views, partial sign-off run (ir, clocks, electrical, slack)
+     - odn_top
+     - GDS, signoff --only
+     - -85.7
+     - -319.3 (flow check)
+     - -53.7 at SS, -40.0 at FF
+     - 0
+     - 0 after 39 passes
+     -
+     - top_closure.rst

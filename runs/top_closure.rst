@@ -270,3 +270,56 @@ started again from the tree (clean run's tile views, seven threads), with
 The worst setup endpoints after repair are the write beat clock gates'
 enables (``u_wrport.u_beat_gate_1.u_icg/ENA``), as before; the margin makes
 the repair work on them longer without closing them.
+
+Routed on the new tile views
+----------------------------
+
+The top of commit 264b63a was built from the floorplan on the views of the
+routed tile above (operand registers left in place), eight threads: 40
+leaves split, 1,540 hold buffers in the repair after global routing
+(setup -89.6 ps, hold -42.0 ps after the fresh global route), detailed
+routing to 0 markers in 39 passes (48 minutes), then fill and GDS. It was
+given to ``signoff run signoff/odn_top.toml --only
+ir,clocks,electrical,slack -j 6``, a partial run on a scratch build (9
+minutes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - routed build of commit 5df6ebd, clean run's tile views
+     - this build
+   * - setup WNS, func, SS
+     - -56.6 ps on 10 (scan ports)
+     - -85.7 ps on 9 (``wr_valid`` to the write beat clock gates' enables)
+   * - output setup, func, SS
+     - -15.9 ps on 4
+     - -5.7 ps on 1 (tile 3's scan_out[3] to scan_out[15])
+   * - hold WNS, SS / TT / FF
+     - -76.9 ps on 95 (SS) / not read / -41.8 ps on 133
+     - -53.7 ps on 57 / -28.4 ps on 84 / -40.0 ps on 145
+   * - slew at SS
+     - 38 pins (worst 396 ps)
+     - 12 pins (worst 475.6 ps at ``_15634_/A``)
+   * - clock slew at TT
+     - 126.6 ps on 10 pins
+     - met
+   * - port register skew, core_clk, SS / TT
+     - 103.3 ps, 5 of 598 over 44.45 ps
+     - 69.2 ps, 542 of 598 over / 51.6 ps, 152 over
+   * - static IR drop
+     - passes
+     - passes
+
+The scan ports to and from the west edge now meet setup except one output
+by 5.7 ps, and the clock slew limit is met. The worst setup endpoints are
+the write beat clock gates' enables again (the tree alone cannot close them,
+see Clock gate enables). Hold still misses from bank 1's read data into
+``u_fill.g_read[1]`` and from bank 1's data registers into its scan links:
+splitting the leaves took the worst from -76.9 to -53.7 ps at SS but left
+those registers' clock late against the bank's. The port registers' spread
+grew: their mean arrival is 671.9 ps at SS, and the write port's beat
+registers arrive up to 69 ps before it.
+
+Not run on this build: drc, lvs, the functional and structural checks,
+levels, flat timing and the own measurements.
