@@ -11,46 +11,43 @@ IEEE 1149.1 TAP. The block is built in ASAP7 for a 1.125 GHz core clock
 (889 ps at SS, 0.63 V, 100 C), with two hardened levels: the tile `odn_tile`,
 placed eight times, and the top `odn_top`.
 
-![routed odn_top: eight tiles in two rows, the banks between them](runs/odn_top_routed.png)
-![routed odn_tile: the monitor's keep-out box left of centre](runs/odn_tile_routed.png)
+![placement of odn_top: the eight tiles with their own cells, each with its monitor (orange) and keep-out, and the banks (red) in the spine](runs/odn_top_placed_full.png)
 
-The design is not signed off. Both levels are routed to GDS with no router
-marker, and `make signoff` from a clean checkout of commit 2dc8df6 rebuilt
-both and ran `signoff` in every mode in 5 hours on twelve threads: SIGNOFF
-OPEN at both levels, every failing item on signoff/pending
-(runs/signoff_clean.rst). The tile fails only slack (-70.2 ps at SS on 42
-endpoints) and slew (235 pins over 320 ps at SS); the top fails slack, slew,
-clocks, IR drop and levels.
+The picture is the placement of the clean run (runs/signoff_clean.rst), the
+tiles drawn with their own placed cells.
 
-Since then the flow has changed at the causes those runs showed, and the
-changes are judged at global routing, not yet after detailed routing or by
-`signoff`:
+## Status
 
-- Tile (runs/tile_closure.rst): the operand registers are moved onto their
-  last crossbar gate, the flow repairs to a 280 ps slew limit with a 60 ps
-  setup margin, global routing and its repair read wires scaled by 1.25 to
-  match the extraction (the estimate was 21% low), and hold is repaired
-  again afterwards. Repair at global route ends at +8.7 ps on the scaled
-  wires, hold at FF +2.4 ps. Its detailed route did not converge (1,109
-  markers after 13 passes, stopped), so no routed figure exists for it yet.
-- Top (runs/top_closure.rst, runs/top_ir_grid.rst): leaf clock buffers at
-  their registers, clock nets on M4 to M7, scan_mode free for repair, the
-  supply joined at the die-edge rails and beside the banks, and repair after
-  global routing in a session of its own followed by a fresh global route.
-  At global route a build on the clean run's tile views reaches -107.4 ps
-  setup and -60.0 ps hold, where sign-off measured -1,331.7 and -724.3 ps
-  on the routed top before. The write beat clock gates'
-  enables still miss by about 110 ps, which the tree alone cannot close.
-  The own IR figure at 1.25 times the power falls from VDD 2.819% and VSS
-  191.6% to 1.466% and 1.332% on a copy of the routed database. That build,
-  routed in detail with no marker and given to `signoff --only
-  ir,clocks,electrical,slack` (a partial run on a scratch build): setup
-  -56.6 ps and hold -76.9 ps at SS, 38 slew pins, clock slew 126.6 ps at TT,
-  port skew 103.3 ps, and the IR check passes (VDD 0.98%, VSS 1.00%).
+The design is not signed off. The last whole run, `make signoff` from a
+clean checkout of commit 2dc8df6, ended SIGNOFF OPEN at both levels
+(runs/signoff_clean.rst). Since then the flow has been changed at the causes
+that run showed, and each change was judged on scratch builds of the
+committed flow, not yet by a whole clean run:
+
+- Tile, the flow of commit ee552e7 (operand registers left where global placement puts them, a 280 ps repair limit, a 60 ps setup margin and wires scaled by 1.25 at global routing; runs/tile_closure.rst): routed to 0 markers in 14 passes, and a full `signoff run` met setup (+7.2 ps at SS) and hold (+2.4 ps at FF) in every mode. Its only misses were 16 slew pins at SS (336.4 ps), the SE pins of the B-word clock gates on one `scan_mode` buffer, which the flow SDC had held constant, and the record of the old figures. The flow SDC now leaves `scan_mode` free for repair (commit 264b63a); that build was still being routed when this was written, so the tile's electrical row stays pending.
+- Top, the flow of commit 264b63a on the new tile's views (leaf clocks split where their registers lie on both sides of a bank pair, 30 ps of setup margin in the repair after global routing; runs/top_closure.rst): routed to 0 markers, and `signoff --only ir,clocks,electrical,slack` (a partial run on a scratch build) passed IR drop and clock slew, with 12 slew pins at SS left where the clean run had 1,055.
+
+Open at the top: setup -85.7 ps at SS on the write beat clock gates' enables from `wr_valid`, output setup -5.7 ps on one scan output, hold -53.7 ps (SS) and -40.0 ps (FF) from bank 1 into the fill's read registers, 12 slew pins, and a core_clk port register skew of 69.2 ps against 44.45 ps. drc, lvs, the functional checks, flat timing and the own measurements were not run on the new builds. Every open item stands in signoff/pending with
+its figure. Still to do: one clean `make signoff` and `make handoff` of the committed
+flow, which builds the top on the views of the tile that the flow now makes,
+and release 1.0 from that run.
 
 RTL freeze is declared at commit a62e504 (Chaconne-ODN specification, RTL
 freeze): from then on an RTL change needs a reason from a report, a review
 or a failing test.
+
+## Hand-off
+
+`make handoff`, run after `make signoff`, writes each level's views for
+chip integration to build/handoff with a manifest (MANIFEST.rst): GDS (the
+top's with the tile's layout merged, banks and monitors as abstracts), LEF
+abstract, Liberty at SS, TT and FF, each from a session with its corner
+alone in the functional mode and without driving cells, netlists for
+simulation and for LVS, sign-off's SPEF per corner and the SDC of each
+mode. The views are built, never committed. doc/integration.rst describes
+clocks, resets, budgets, pins, supply, the monitor's alert, scan, the MBIST
+procedure and the views. On the routed builds of the clean run the target
+wrote all 24 views and the manifest in 186 s.
 
 ## Targets and results
 
@@ -87,6 +84,8 @@ or a failing test.
 | MBIST March B on all eight banks through the TAP, final top netlist (tiles as RTL) | all pass | 8 passed, 0 failed; the stuck-cell case fails bank 5 alone | `make mbist-netlist`, `make mbist-netlist-bad` |
 | scan shift through every chain, final netlists | all chains | 40 passed, 0 failed (32 tile chains through the tiles, top chains 32 to 39); the broken-chain case fails exactly its chains | `make scan-shift-top`, `make scan-shift-top-bad` (bad case run on the earlier stand-in netlist) |
 | four-state reset simulation, final netlists | no unknown control output | tile 5 passed; top 9 passed, with tck running and stopped | `make fourstate-netlist` |
+| tile sign-off, full run, flow of commit ee552e7 (scratch build) | SIGNOFF PASS | FAIL: slack and record only for a stale pending row and the old recorded slack, electrical open (16 slew pins at SS, 336.4 ps); setup +7.2 ps at SS, hold +2.4 ps at FF, 0 markers; the other 25 checks passed | `signoff run signoff/odn_tile.toml -j 3`, runs/tile_closure.rst |
+| top routed on the new tile views, commit 264b63a (scratch build) | met, met, 0, limits | setup -85.7 ps on 9 (beat gate enables), hold -53.7 ps at SS and -40.0 ps at FF, 12 slew pins at SS, clock slew met, port register skew 69.2 ps, IR passes | `signoff --only ir,clocks,electrical,slack`, runs/top_closure.rst |
 
 Figures name the run that made them; runs/runs.rst lists every run.
 
@@ -108,6 +107,7 @@ tool. Only `SIGNOFF PASS` from `signoff` counts as signed off.
 | `make tile-measure`, `make top-measure` and their `-bad` targets | own measurements: utilization, SLVT share, keep-out, clock insertion delay and skew, IR maps at 1.25 times the workload's power; at the top also flat timing across the hierarchy |
 | `make fourstate-netlist` | the four-state reset simulation on the final netlists |
 | `make signoff` | every level to GDS, `signoff run` on each, then every own check, the tile's beside the top's build; writes a table of steps, times and verdicts to build/signoff_summary.rst. From a clean checkout of 2dc8df6 on twelve threads: 5 hours, both levels SIGNOFF OPEN, the top's own flat timing and IR drop failing (runs/signoff_clean.rst) |
+| `make handoff` | after `make signoff`: each level's hand-off views in build/handoff (GDS, LEF abstract, Liberty at SS, TT and FF each from a session of its own in the functional mode without driving cells, netlists for simulation and for LVS, sign-off's SPEF per corner, SDC per mode) with a manifest of files, sizes, checksums, databases and commit; the views are never committed |
 | `make scan-shift-tile`, `make scan-shift-top`, `make mbist-netlist` | shift through every scan chain of the routed netlists, and March B on all eight banks through the TAP on the top netlist; each has a `-bad` target that must be rejected |
 
 `build/` is where every result goes; it may be a link to a cache folder.
@@ -122,6 +122,6 @@ tool. Only `SIGNOFF PASS` from `signoff` counts as signed off.
 | `flow/` | the Tcl flow library and each level's setup, floorplan, grid, clock and ECO scripts |
 | `views/` | the droop and thermal monitor's LEF and Liberty |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
-| `doc/` | specification, interface manual, design review |
+| `doc/` | specification, interface manual, integration notes, design review, verification notes |
 | `runs/` | run table, run records, layout pictures |
 | `scripts/`, `tests/` | own checks and their test inputs |
