@@ -317,7 +317,14 @@ the write beat clock gates' enables again (the tree alone cannot close them,
 see Clock gate enables). Hold still misses from bank 1's read data into
 ``u_fill.g_read[1]`` and from bank 1's data registers into its scan links:
 splitting the leaves took the worst from -76.9 to -53.7 ps at SS but left
-those registers' clock late against the bank's. The port registers' spread
+those registers' clock late against the bank's. On the worst path bank 1 is
+clocked at 487 ps, from its own buffer on the write data gate's clock input,
+and ``u_fill.g_read[1]`` at 789 ps, behind its clock gate and three levels
+of gated tree on the other half of the tree; a 31.6 fF branch of that tree
+alone takes 117 ps. The bank's read data (196 ps clock to output) and one
+hold buffer do not cover 300 ps of skew. Clocking the bank later moves the
+hold problem to its data inputs, so the bank's clock point and the read
+registers' gated tree have to be placed together; that is not done yet. The port registers' spread
 grew: their mean arrival is 671.9 ps at SS, and the write port's beat
 registers arrive up to 69 ps before it.
 
