@@ -328,5 +328,37 @@ registers' gated tree have to be placed together; that is not done yet. The port
 grew: their mean arrival is 671.9 ps at SS, and the write port's beat
 registers arrive up to 69 ps before it.
 
+Flat timing across the hierarchy (``make top-measure-flat`` in the scratch
+checkout: both netlists, each copy of the tile with the routed tile's SPEF,
+func.sdc):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - clean run
+     - this build
+   * - setup WNS, SS, all paths / across the tile boundary
+     - -1,331.6 / -966.5 ps
+     - -73.9 / -73.9 ps (TNS -661.1 ps)
+   * - hold WNS, SS, all / across the boundary
+     - -724.5 / +40.1 ps
+     - -54.4 / +32.1 ps
+   * - setup WNS, FF
+     -
+     - +107.7 ps
+   * - hold WNS, FF, all / across the boundary
+     - - / -22.4 ps
+     - -40.2 / -8.0 ps
+
+The worst boundary path runs in func from ``scan_in[13]`` through the top's
+buffers into tile 3, where the scan input passes three hold buffers and the
+tile's input buffer before the first flop's SI: 158 ps in the first of them
+behind 122.5 ps of top wire, where the tile's timing model allows 88 ps of
+setup at the pin. At FF the boundary misses hold by 8.0 ps. The tile's scan
+input budget (40% of the period in func) holds for the block-level runs but
+not flat; it needs to be derived again in the specification, or the tile's
+hold buffers moved behind the input buffer.
+
 Not run on this build: drc, lvs, the functional and structural checks,
-levels, flat timing and the own measurements.
+levels and the own measurements other than flat timing.

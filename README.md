@@ -27,7 +27,7 @@ committed flow, not yet by a whole clean run:
 - Tile, the flow of commit ee552e7 (operand registers left where global placement puts them, a 280 ps repair limit, a 60 ps setup margin and wires scaled by 1.25 at global routing; runs/tile_closure.rst): routed to 0 markers in 14 passes, and a full `signoff run` met setup (+7.2 ps at SS) and hold (+2.4 ps at FF) in every mode. Its only misses were 16 slew pins at SS (336.4 ps), the SE pins of the B-word clock gates on one `scan_mode` buffer, which the flow SDC had held constant, and the record of the old figures. The flow SDC now leaves `scan_mode` free for repair (commit 264b63a); that build was still being routed when this was written, so the tile's electrical row stays pending.
 - Top, the flow of commit 264b63a on the new tile's views (leaf clocks split where their registers lie on both sides of a bank pair, 30 ps of setup margin in the repair after global routing; runs/top_closure.rst): routed to 0 markers, and `signoff --only ir,clocks,electrical,slack` (a partial run on a scratch build) passed IR drop and clock slew, with 12 slew pins at SS left where the clean run had 1,055.
 
-Open at the top: setup -85.7 ps at SS on the write beat clock gates' enables from `wr_valid`, output setup -5.7 ps on one scan output, hold -53.7 ps (SS) and -40.0 ps (FF) from bank 1 into the fill's read registers, 12 slew pins, and a core_clk port register skew of 69.2 ps against 44.45 ps. drc, lvs, the functional checks, flat timing and the own measurements were not run on the new builds. Every open item stands in signoff/pending with
+Open at the top: setup -85.7 ps at SS on the write beat clock gates' enables from `wr_valid`, output setup -5.7 ps on one scan output, hold -53.7 ps (SS) and -40.0 ps (FF) from bank 1 into the fill's read registers, 12 slew pins, and a core_clk port register skew of 69.2 ps against 44.45 ps. Flat timing across the hierarchy on the new builds gives -73.9 ps of setup at SS across the tile boundary (func scan input into tile 3) and -8.0 ps of hold at FF there. drc, lvs, the functional checks and the other own measurements were not run on the new builds. Every open item stands in signoff/pending with
 its figure. Still to do: one clean `make signoff` and `make handoff` of the committed
 flow, which builds the top on the views of the tile that the flow now makes,
 and release 1.0 from that run.
@@ -79,7 +79,7 @@ wrote all 24 views and the manifest in 186 s.
 | top SLVT share of cells | at most 28% | 0% | `make top-measure-slvt` |
 | keep-out over each tile at the top: cells, shapes below M7 | none | 0 and 0 in 8 boxes | `make top-measure-keepout` |
 | top clock insertion delay and skew, func, SS | figures only | core_clk 536.1 to 1,459.3 ps (skew 923.2 ps), hclk skew 59.2 ps, tck skew 23.2 ps | `make top-measure-clocks` |
-| flat timing across the hierarchy, func, SS | met | setup -1,331.6 ps, hold -724.5 ps; across the tile boundary setup -966.5 ps, hold +40.1 ps | `make top-measure-flat` |
+| flat timing across the hierarchy, func, SS | met | clean run: setup -1,331.6 ps, hold -724.5 ps; across the tile boundary setup -966.5 ps, hold +40.1 ps. New builds (top of commit 264b63a on the tile of ee552e7): setup -73.9 ps (all of it across the boundary), hold -54.4 ps at SS and -40.2 ps at FF, across the boundary +32.1 and -8.0 ps | `make top-measure-flat`, runs/top_closure.rst |
 | top static IR drop at 1.25 times the workload's power (176.1 mW) | the specification's | VDD 2.819%, VSS 191.6% (port buffers in the die-edge rows, off the grid); maps runs/odn_top_ir_VDD.png, runs/odn_top_ir_VSS.png | `make top-measure-ir` |
 | MBIST March B on all eight banks through the TAP, final top netlist (tiles as RTL) | all pass | 8 passed, 0 failed; the stuck-cell case fails bank 5 alone | `make mbist-netlist`, `make mbist-netlist-bad` |
 | scan shift through every chain, final netlists | all chains | 40 passed, 0 failed (32 tile chains through the tiles, top chains 32 to 39); the broken-chain case fails exactly its chains | `make scan-shift-top`, `make scan-shift-top-bad` (bad case run on the earlier stand-in netlist) |
