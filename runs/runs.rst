@@ -238,3 +238,13 @@ overflow, DRC is the router's count.
      - 0 after 39 passes
      -
      - top_closure.rst
+   * - tile of commit 264b63a (scan_mode free), routed, sign-off electrical and slack
+     - odn_tile
+     - GDS, signoff --only
+     - +0.6
+     - 0
+     - +2.8
+     - 0
+     - 0 after 33 passes
+     -
+     - tile_closure.rst

@@ -219,3 +219,22 @@ pins of the 16 B-word clock gates of the staging entries, on one buffer of
 it the same way, so repair never saw that net. The flow SDC now leaves
 ``scan_mode`` free with its paths false, as the top's does, and the tile is
 built again from synthesis with it.
+
+Tile with scan_mode free
+------------------------
+
+The tile of commit 264b63a (flow SDC with ``scan_mode`` free under a 6 ns
+bound) was built from synthesis on seven threads: global route +1.4 ps at
+SS and hold +5.8 ps at FF in the flow's checks, M2 and M3 at 63.8% and
+63.3%, 470,998 um of wire. Its detailed route took 33 passes and 2 hours
+16 minutes, beside the top's build::
+
+    43,957  22,806  22,575  5,394  1,961  942  429  288  246  212  155
+       107      91      69     69     67   67   67   32   32   18   16
+        16      15      15     15     15    5    5    4    4    4    0
+
+``signoff run signoff/odn_tile.toml --only electrical,slack -j 10`` on it:
+setup slack +0.6 ps at SS, hold +2.8 ps at FF, and no pin over the slew
+limit at any corner. Both checks failed only on their pending rows, under
+which nothing fails any more, so the tile's electrical row left
+signoff/pending as the slack row had.
