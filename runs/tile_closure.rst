@@ -238,3 +238,18 @@ setup slack +0.6 ps at SS, hold +2.8 ps at FF, and no pin over the slew
 limit at any corner. Both checks failed only on their pending rows, under
 which nothing fails any more, so the tile's electrical row left
 signoff/pending as the slack row had.
+
+The full run followed, on the same build with the pending rows removed:
+``signoff run signoff/odn_tile.toml -j 14 --record`` (8 minutes), every
+check run::
+
+    SIGNOFF PASS odn_tile: 27 passed; not applicable: lock, frozen,
+    antenna, rebuilt, levels, faults, record
+
+Its figures: setup +0.6 ps, hold +2.8 ps, 11.74 mW, 397,770 um of wire,
+4,992.7 um2 of cells in 9,934.9 um2, 28,113 cells after synthesis. They are
+recorded in runs/signoff.csv. The lock check said N/A because the scratch
+checkout has no locked folder beside it; in the project's checkout it
+compares. This is a scratch build of the committed flow, not the clean
+`make signoff` run.
+

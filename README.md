@@ -24,7 +24,7 @@ clean checkout of commit 2dc8df6, ended SIGNOFF OPEN at both levels
 that run showed, and each change was judged on scratch builds of the
 committed flow, not yet by a whole clean run:
 
-- Tile, the flow of commit ee552e7 (operand registers left where global placement puts them, a 280 ps repair limit, a 60 ps setup margin and wires scaled by 1.25 at global routing; runs/tile_closure.rst): routed to 0 markers in 14 passes, and a full `signoff run` met setup (+7.2 ps at SS) and hold (+2.4 ps at FF) in every mode. Its only misses were 16 slew pins at SS (336.4 ps), the SE pins of the B-word clock gates on one `scan_mode` buffer, which the flow SDC had held constant, and the record of the old figures. The flow SDC now leaves `scan_mode` free for repair (commit 264b63a). That tile, routed to 0 markers in 33 passes, meets setup (+0.6 ps at SS), hold (+2.8 ps at FF) and the slew limit at every corner in `signoff --only electrical,slack`, so no tile row is left in signoff/pending; the top was built on the views of the tile before this change.
+- Tile, the flow of commit ee552e7 (operand registers left where global placement puts them, a 280 ps repair limit, a 60 ps setup margin and wires scaled by 1.25 at global routing; runs/tile_closure.rst): routed to 0 markers in 14 passes, and a full `signoff run` met setup (+7.2 ps at SS) and hold (+2.4 ps at FF) in every mode. Its only misses were 16 slew pins at SS (336.4 ps), the SE pins of the B-word clock gates on one `scan_mode` buffer, which the flow SDC had held constant, and the record of the old figures. The flow SDC now leaves `scan_mode` free for repair (commit 264b63a). That tile, routed to 0 markers in 33 passes, meets setup (+0.6 ps at SS), hold (+2.8 ps at FF) and the slew limit at every corner in `signoff --only electrical,slack`, so no tile row is left in signoff/pending, and a full `signoff run --record` on that build ended SIGNOFF PASS odn_tile (27 checks passed, runs/tile_closure.rst). It is a scratch build of the committed flow, not yet the clean `make signoff`; the top was built on the views of the tile before this change.
 - Top, the flow of commit 264b63a on the new tile's views (leaf clocks split where their registers lie on both sides of a bank pair, 30 ps of setup margin in the repair after global routing; runs/top_closure.rst): routed to 0 markers, and `signoff --only ir,clocks,electrical,slack` (a partial run on a scratch build) passed IR drop and clock slew, with 12 slew pins at SS left where the clean run had 1,055.
 
 Open at the top: setup -85.7 ps at SS on the write beat clock gates' enables from `wr_valid`, output setup -5.7 ps on one scan output, hold -53.7 ps (SS) and -40.0 ps (FF) from bank 1 into the fill's read registers, 12 slew pins, and a core_clk port register skew of 69.2 ps against 44.45 ps. Flat timing across the hierarchy on the new builds gives -73.9 ps of setup at SS across the tile boundary (func scan input into tile 3) and -8.0 ps of hold at FF there. drc, lvs, the functional checks and the other own measurements were not run on the new builds. Every open item stands in signoff/pending with
@@ -85,7 +85,7 @@ wrote all 24 views and the manifest in 186 s.
 | scan shift through every chain, final netlists | all chains | 40 passed, 0 failed (32 tile chains through the tiles, top chains 32 to 39); the broken-chain case fails exactly its chains | `make scan-shift-top`, `make scan-shift-top-bad` (bad case run on the earlier stand-in netlist) |
 | four-state reset simulation, final netlists | no unknown control output | tile 5 passed; top 9 passed, with tck running and stopped | `make fourstate-netlist` |
 | tile sign-off, full run, flow of commit ee552e7 (scratch build) | SIGNOFF PASS | FAIL: slack and record only for a stale pending row and the old recorded slack, electrical open (16 slew pins at SS, 336.4 ps); setup +7.2 ps at SS, hold +2.4 ps at FF, 0 markers; the other 25 checks passed | `signoff run signoff/odn_tile.toml -j 3`, runs/tile_closure.rst |
-| tile of commit 264b63a, routed (scratch build), sign-off electrical and slack | met | setup +0.6 ps at SS, hold +2.8 ps at FF, no slew pin over 320 ps, 0 markers | `signoff --only electrical,slack`, runs/tile_closure.rst |
+| tile sign-off, full run, flow of commit 264b63a (scratch build) | SIGNOFF PASS | SIGNOFF PASS odn_tile, 27 checks passed: setup +0.6 ps at SS, hold +2.8 ps at FF, no slew pin over 320 ps, 0 markers | `signoff run signoff/odn_tile.toml -j 14 --record`, runs/tile_closure.rst |
 | top routed on the new tile views, commit 264b63a (scratch build) | met, met, 0, limits | setup -85.7 ps on 9 (beat gate enables), hold -53.7 ps at SS and -40.0 ps at FF, 12 slew pins at SS, clock slew met, port register skew 69.2 ps, IR passes | `signoff --only ir,clocks,electrical,slack`, runs/top_closure.rst |
 
 Figures name the run that made them; runs/runs.rst lists every run.
