@@ -216,10 +216,12 @@ include scripts/measure.mk
 include flow/handoff.mk
 
 # every level to GDS, the signoff command on each, and the project's own
-# checks, with a table of times and verdicts in build/signoff_summary.rst
+# checks, with a table of times and verdicts in build/signoff_summary.rst.
+# TILE_NUM_CORES, if given, sets the threads of the tile's build alone.
+TILE_NUM_CORES ?= $(NUM_CORES)
 .PHONY: signoff
 signoff:
-	NUM_CORES=$(NUM_CORES) MAKE="$(MAKE)" scripts/signoff_all.sh
+	NUM_CORES=$(NUM_CORES) TILE_NUM_CORES=$(TILE_NUM_CORES) MAKE="$(MAKE)" scripts/signoff_all.sh
 
 # CI: bench and mutants at both levels, early sign-off at both levels, and the
 # four-state reset simulation with its bad case

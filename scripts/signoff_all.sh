@@ -12,6 +12,10 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 make_cmd=${MAKE:-make}
 cores=${NUM_CORES:-4}
+# threads for the tile's build: the placer and router give the same layout
+# only on the same count, so a release can pin it to that of a build that
+# signed off, and give the top the rest
+tile_cores=${TILE_NUM_CORES:-$cores}
 # threads for the signoff command while a build or simulation runs beside it
 side=$(( cores > 4 ? cores - 4 : 1 ))
 logs=build/signoff_all
@@ -32,7 +36,8 @@ write_summary() {
     echo "============================="
     echo
     echo "Written by scripts/signoff_all.sh, started $started at commit $commit,"
-    echo "last written $(date -u '+%Y-%m-%d %H:%M UTC'), with NUM_CORES=$cores. Logs in $logs."
+    echo "last written $(date -u '+%Y-%m-%d %H:%M UTC'), with NUM_CORES=$cores and $tile_cores"
+    echo "threads for the tile's build. Logs in $logs."
     echo
     echo ".. list-table::"
     echo "   :header-rows: 1"
@@ -76,7 +81,7 @@ step() {
 }
 
 write_summary
-step tile_build "$make_cmd" NUM_CORES="$cores" tile-views tile-images
+step tile_build "$make_cmd" NUM_CORES="$tile_cores" tile-views tile-images
 
 # the top is built while the tile is signed off and its chains are shifted
 step top_build "$make_cmd" NUM_CORES="$cores" top-final top-images &
