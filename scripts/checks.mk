@@ -72,32 +72,38 @@ scan-shift-top-bad: $(CELL_MODELS)/models.done
 	@$(call scan_shift,top,scan_shift_top_bad,$(SCAN_TOP_ARGUMENTS) --bad tests/cases/scan_shift_top_bad.txt)
 	@$(call scan_shift_rejects,scan_shift_top_bad,tests/cases/scan_shift_top_bad)
 
-# memory BIST on the top netlist, with the tiles from the RTL unless
-# MBIST_TILES names a tile netlist
-MBIST_TILES ?= $(addprefix rtl/,odn_tile.v odn_tile_fill.v odn_stage.v odn_xbar.v odn_tile_ctrl.v odn_clock_gate.v)
+# memory BIST on the top netlist with the tile's routed netlist in all eight
+# places (about 25 minutes in Icarus). The stuck-cell case tests the BIST
+# logic and the banks, which are the top's, so it takes the tiles from the
+# RTL (about 7 minutes).
+MBIST_TILES ?= $(TILE_NETLIST)
+MBIST_RTL_TILES = $(addprefix rtl/,odn_tile.v odn_tile_fill.v odn_stage.v odn_xbar.v odn_tile_ctrl.v odn_clock_gate.v)
+MBIST_BAD_TILES ?= $(MBIST_RTL_TILES)
 MBIST_STUCK_BANK = 5
 
-# $(call mbist,NAME,RAM MODEL,PLUSARGS)
+# $(call mbist,NAME,RAM MODEL,TILES,PLUSARGS)
 mbist = work=$(CHECKS)/$(1); rm -rf $$work; mkdir -p $$work; \
-  for file in $(TOP_NETLIST) $(MBIST_TILES); do \
+  for file in $(TOP_NETLIST) $(3); do \
     [ -f $$file ] || { echo "FAIL $$file is missing"; exit 1; }; \
   done; \
   iverilog -g2012 -s odn_mbist_tb -I rtl -o $$work/mbist.vvp tests/mbist/odn_mbist_tb.v $(TOP_NETLIST) \
-    $(MBIST_TILES) $(filter-out tests/cases/fakeram_256x128.v,$(NETLIST_MODELS)) $(2) \
+    $(3) $(filter-out tests/cases/fakeram_256x128.v,$(NETLIST_MODELS)) $(2) \
     > $$work/compile.log 2>&1 || { grep -v 'sorry: ifnone' $$work/compile.log | head -20; \
     echo "FAIL memory BIST does not compile"; exit 1; }; \
   start=$$(date +%s); \
-  timeout $(SIM_TIMEOUT) vvp -n $$work/mbist.vvp $(3) > $$work/mbist.log 2>&1 || echo "FAIL simulation status $$?" >> $$work/mbist.log; \
+  timeout $(SIM_TIMEOUT) vvp -n $$work/mbist.vvp $(4) > $$work/mbist.log 2>&1 || echo "FAIL simulation status $$?" >> $$work/mbist.log; \
   grep -v 'finish called' $$work/mbist.log; \
   echo "simulation time $$(($$(date +%s) - start)) s"
 
 mbist-netlist: $(CELL_MODELS)/models.done
-	@$(call mbist,mbist,tests/cases/fakeram_256x128.v)
+	@echo "memory BIST tiles: $(MBIST_TILES)"
+	@$(call mbist,mbist,tests/cases/fakeram_256x128.v,$(MBIST_TILES))
 	@grep -q '^mbist: 8 passed, 0 failed$$' $(CHECKS)/mbist/mbist.log
 
 # one stuck cell in one bank, which must fail that bank alone
 mbist-netlist-bad: $(CELL_MODELS)/models.done
-	@$(call mbist,mbist_bad,tests/cases/fakeram_256x128_stuck.v,+stuck_ram=g_bank[$(MBIST_STUCK_BANK)].)
+	@echo "memory BIST tiles: $(MBIST_BAD_TILES)"
+	@$(call mbist,mbist_bad,tests/cases/fakeram_256x128_stuck.v,$(MBIST_BAD_TILES),+stuck_ram=g_bank[$(MBIST_STUCK_BANK)].)
 	@log=$(CHECKS)/mbist_bad/mbist.log; \
 	if grep -q '^mbist: 8 passed' $$log; then echo "memory BIST passed the stuck cell"; exit 1; fi; \
 	[ "$$(grep -c '^stuck cell' $$log)" = 1 ] || { echo "the stuck cell is not in exactly one bank"; exit 1; }; \
