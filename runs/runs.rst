@@ -288,3 +288,13 @@ overflow, DRC is the router's count.
      - 0 after the router's passes
      -
      - top_closure.rst
+   * - top: wires over 100 um split at global routing, build e10 (from e6's tree)
+     - odn_top
+     - global route repair, stopped
+     - -159.3 after the split, -110.5 when stopped (repair's figures, both corners)
+     -
+     -
+     -
+     -
+     -
+     - top_closure.rst

@@ -576,3 +576,40 @@ of 785; its router reached 0 violations after 13,058 in the first pass
 The larger margin is therefore not kept: the stage in the chain uses the
 flow's 10 ps, with the router's own limit of passes, under which e6b's
 route converged. Neither fill, GDS nor sign-off were run on e6b.
+
+Long wires split at global routing, build e10 (rejected)
+--------------------------------------------------------
+
+The scan input of tile 7 (``scan_in[28]`` to ``g_tile[7].u_tile/scan_in[0]``)
+in build e6 after the ECO, read from sign-off's SS report and the routed
+DEF: launch at the reference register's clock (751.6 ps) plus the 40%
+budget (355.6 ps), then 240.9 ps through three BUFx12f on the channel at
+x = 1.5, 99.6 and 188.6 um, the last driving 197 um of wire (mostly M5) and
+40 fF into the tile's pin at x = 367.3 um; the tile's clock pin is reached
+at 320.4 ps and its model adds 95.8 ps of setup, which holds the tile's own
+hold buffers behind the pin. The ECO's ``repair_timing -setup`` made no
+move on these paths (its log: 8 endpoints, 0 buffers inserted).
+
+Trial: build e6's tree database (4_cts.odb) copied into a scratch checkout
+of commit 2f8a027, and the top's repair after global routing
+(flow/odn_top/grt_repair.tcl) given an extra ``repair_design
+-max_wire_length 100`` after the stock repair, six threads. The repair's
+own lines:
+
+.. code-block:: text
+
+   before:
+   worst slack max -125.3
+   trial: max wire length 100 um added 1640 instances
+   split:
+   worst slack max -159.3
+       1025+ | ... | -110.497 | ... | 17 | g_tile\[3\].u_tile/scan_in[0]
+
+Splitting every wire over 100 um added 1,640 buffers and made setup 34 ps
+worse on the global route's estimate; the setup repair after it was still at
+-110.5 ps on 17 endpoints, led by tile 3's scan input, after 1,025 moves,
+when the run was stopped. The far tiles' scan inputs need about 370 um of
+wire in the 168 ps that the budget, the tile's model and the clock leave, so
+buffering alone is not expected to close them; a register per chain near
+the west edge (one more flop in each tile chain at the top) would. That
+changes the chains and the scan shift check, and is not made here.
