@@ -49,7 +49,9 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-# figures on the new extraction
+# The routed database is written before the extraction, which drops the
+# router's patch shapes; then figures on the new extraction
+write_db $::env(RESULTS_DIR)/5_route.odb
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $parasitics
 foreach corner $::env(CORNERS) {
@@ -57,4 +59,3 @@ foreach corner $::env(CORNERS) {
 }
 odn::eco_figures "after"
 odn::report_cells
-write_db $::env(RESULTS_DIR)/5_route.odb

@@ -68,7 +68,11 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-# figures on a new extraction
+# The routed database is written before the extraction, which drops the
+# router's patch shapes (sign-off's routing check found 22,319 M2 min-area
+# violations in release 1.0, where it was written after); then figures on a
+# new extraction
+write_db $::env(RESULTS_DIR)/5_route.odb
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $parasitics
 foreach corner $::env(CORNERS) {
@@ -76,4 +80,3 @@ foreach corner $::env(CORNERS) {
 }
 odn::eco_figures "eco after"
 odn::report_cells
-write_db $::env(RESULTS_DIR)/5_route.odb
