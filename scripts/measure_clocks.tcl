@@ -51,7 +51,7 @@ foreach clock $clocks {
       dict set found $edges max $high
     } elseif {[regexp {^([-0-9.]+) skew$} $line -> value]} {
       dict set found $edges skew $value
-    } elseif {![regexp {^[-0-9.]+\s+([-0-9.]+ source latency|network latency \S+)$} $line]} {
+    } elseif {![regexp {^[-0-9.]+\s+([-0-9.]+ source latency|network latency \S+|[-0-9.]+ internal clock latency)$} $line]} {
       odn::fail "clock latency report of $clock: unparsed line '$line'"
     }
   }
