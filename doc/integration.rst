@@ -90,8 +90,8 @@ hold check.
      - asynchronous clear of the TAP, with its release timed as recovery and
        removal
 
-Clock insertion delay and skew are not final. The latest measurement of each
-level is given in the README, Targets and results.
+Clock insertion delay and skew of each level, as release 1.0 measured them,
+are given in the README, Targets and results.
 
 Resets
 ------
@@ -298,7 +298,7 @@ the middle. The channel between neighbouring tiles is two row halos of
 2.16 um, rounded up to the 0.144 um track step. Column *c* holds tile *c* in
 the north row and tile *c* + 4 in the south row, and banks *c* and *c* + 4
 back to back in the spine between them. The die area is 128,514.4 um2 (run
-"top routed, full sign-off run with record"). Signals are routed on M2 to
+"release 1.0"). Signals are routed on M2 to
 M7, and M8 and M9 carry the supply alone.
 
 The operand pins are on the north and south die edges. Each lies straight
@@ -382,14 +382,13 @@ same way.
 The static IR-drop limit is shared between the levels, because their drops
 add. Sign-off's IR check holds the tile to 0.8% and the top to 1.6%. The
 project's measurement at 1.25 times the sustained workload's power, with
-the tile fed at the top's M8 landings, gives the tile 0.599% on VDD and
-0.585% on VSS (run "make signoff from a clean checkout, both levels"). The
-top's figure is still changing and is given in the README, Targets and
-results.
+the tile fed at the top's M8 landings, gives the tile 0.498% on VDD and
+0.539% on VSS, the worst of each within 5 um of the keep-out, and the top
+1.309% on VDD and 1.201% on VSS; added, 1.807% and 1.740%, under the 3%
+limit (run "release 1.0"). The maps are in runs/.
 
-Sign-off's power figure at the sustained workload is 11.6 mW for one tile
-(run "tile sign-off, full run with record") and 138.7 mW for the top (run
-"top routed, full sign-off run with record"). The top's figure is an
+Sign-off's power figure at the sustained workload is 11.7 mW for one tile
+and 139.6 mW for the top (run "release 1.0"). The top's figure is an
 estimate (Estimates from the bank model).
 
 Droop and thermal alert
@@ -454,8 +453,7 @@ To shift, ``scan_mode`` and ``scan_en`` are held high and ``core_clk`` and
 passes the reset ports straight through the reset synchronizers. Scan ports
 have 4 ns of input and output delay in shift. In functional use
 ``scan_mode`` and ``scan_en`` must be low. Shift through all 40 chains of the
-final netlists passed in simulation (run "make signoff from a clean
-checkout, both levels").
+final netlists passed in simulation (run "release 1.0").
 
 In the RTL the chains do not exist. There ``scan_out`` is driven low and
 ``scan_in`` is unread, so only the layout netlists carry scan. The capture
@@ -562,9 +560,15 @@ stops a running test and clears its results, and the test starts again if
 ``TESTED`` showing only the completed banks.
 
 The test passed on all eight banks in simulation of the final top netlist
-through the TAP, with the tiles as RTL and a behavioural model of the bank,
-and the same run with a stuck cell in one bank failed (run "make signoff
-from a clean checkout, both levels").
+through the TAP, with the tile's routed netlist in all eight places and a
+behavioural model of the bank (tests/cases/fakeram_256x128.v), and the same
+run with a stuck cell in one bank, with the tiles from the RTL, failed that
+bank alone (run "release 1.0"). The bank model differs from the kit's
+model of the macro in one point: the kit's model ORs the write data into
+the word, so that a word once set to ones never returns to zeros and March
+B would fail on every bank, while this model replaces the word. It keeps
+the kit's read-first order and its unknowns. The stuck-cell case uses a copy
+of it with one cell held (tests/cases/fakeram_256x128_stuck.v).
 
 Hand-off views
 --------------
@@ -633,8 +637,14 @@ Figures of the tile alone do not depend on the bank model.
 Status
 ------
 
-The design is not signed off. Both levels are routed to GDS, but sign-off
-has not passed at either level. The open items and their latest figures are
-listed in the README, Targets and results, and in the pending list of the
-sign-off configuration. Until sign-off passes, the hand-off views come
-from the best routed database of each level and carry its open items.
+Release 1.0 (runs/release_1_0.rst) hands off both levels from one run of
+``make signoff`` and ``make handoff`` on a clean checkout. The tile is
+signed off: ``SIGNOFF PASS odn_tile``. The top is not: sign-off failed it
+on routing (the ECO stage wrote its database after an extraction that drops
+the router's patch shapes), lvs (shapes missing from the GDS and one short
+of VSS with three operand outputs, cause not found), electrical (3 pins
+over the slew limit at SS) and slack (the far tiles' scan inputs in func and
+mbist). The top's views therefore carry these open items, each listed with
+its figure in the README, Release 1.0, and in the pending list of the
+sign-off configuration. The top's views are not fit for tape-out until they
+are closed.

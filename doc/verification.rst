@@ -163,10 +163,7 @@ Netlist checks
 --------------
 
 The checks below ran on the final netlists of both levels built by ``make
-signoff`` from a clean checkout (run "make signoff from a clean checkout,
-both levels"). The netlists are those of runs "tile sign-off, full run with
-record" and "top routed, full sign-off run with record", which gave the
-same verdicts.
+signoff`` from a clean checkout (run "release 1.0", runs/release_1_0.rst).
 
 .. list-table::
    :header-rows: 1
@@ -176,31 +173,28 @@ same verdicts.
      - result
    * - each level's bench on its synthesized and final netlists, from
        random and all-one start states (sign-off's gatesim)
-     - passed at both levels, 10 of 10 items at the tile
+     - passed at both levels, 10 of 10 items at the tile and 20 of 20 at
+       the top
    * - equivalence of the final netlist with the synthesized one
        (sign-off's equiv)
      - passed at both levels
    * - scan shift through every chain (``make scan-shift-tile``, ``make
        scan-shift-top``)
-     - 40 of 40 chains passed, the 32 tile chains through the tiles'
-       netlists and the top's chains 32 to 39. The broken-chain case of
-       each level was rejected.
-   * - March B on all eight banks through the TAP, top netlist (``make
-       mbist-netlist``)
-     - 8 of 8 banks passed. With a stuck cell in bank 5, that bank alone
-       failed.
+     - 4 of 4 chains of the tile, and 40 of 40 at the top: the 32 tile
+       chains through the tiles' netlists and the top's chains 32 to 39.
+       The broken-chain case of each level was rejected.
+   * - March B on all eight banks through the TAP, top netlist with the
+       tile's routed netlist in all eight places (``make mbist-netlist``)
+     - 8 of 8 banks passed (1,517 s). With a stuck cell in bank 5, and the
+       tiles from the RTL, that bank alone failed.
    * - four-state reset simulation of the netlists (``make
        fourstate-netlist``)
-     - passed at both levels, and its bad case was rejected
+     - passed at both levels (tile 5 of 5, top 9 of 9 with ``tck`` running
+       and stopped), and the bad case was rejected
 
 Scan shift and memory BIST are zero-delay Icarus simulations with 10 ps on
 each flop output, so they show the order and connection of the chains and
 the function of the test, and timing is left to the shift and mbist modes
-of static timing. The memory BIST run takes the tiles as RTL and the banks
-as a behavioural model.
-
-None of these has run on a netlist of the flows that followed. The tile's
-flow since the clean run has not been routed (run "tile: detailed route of
-the flow above"), and the routed build of the present top flow was given
-only the ir, clocks, electrical and slack checks (run "top: the build above
-routed, partial sign-off run (ir, clocks, electrical, slack)").
+of static timing. The memory BIST run takes the banks as a behavioural
+model; its stuck-cell case takes the tiles from the RTL, since it tests the
+top's BIST logic and banks.

@@ -298,3 +298,23 @@ overflow, DRC is the router's count.
      -
      -
      - top_closure.rst
+   * - release 1.0: make signoff from a clean checkout, tile (seven threads)
+     - odn_tile
+     - GDS, full sign-off: SIGNOFF PASS
+     - +0.6
+     - 0
+     - +2.8
+     - 0
+     - 0
+     - 9,934.9 (die)
+     - release_1_0.rst
+   * - release 1.0: make signoff from a clean checkout, top (twelve threads)
+     - odn_top
+     - GDS, full sign-off: SIGNOFF FAIL (routing, drc, lvs, electrical)
+     - -114.3
+     - -503.1
+     - +0.07
+     - 0
+     - 0 in the flow; 32,210 in sign-off's routing check (patch shapes dropped)
+     - 128,514.4 (die)
+     - release_1_0.rst

@@ -13,28 +13,84 @@ placed eight times, and the top `odn_top`.
 
 ![placement of odn_top: the eight tiles with their own cells, each with its monitor (orange) and keep-out, and the banks (red) in the spine](runs/odn_top_placed_full.png)
 
-The picture is the placement of the clean run (runs/signoff_clean.rst), the
-tiles drawn with their own placed cells.
+The picture is the placement of release 1.0 (runs/release_1_0.rst): the top
+is 484.7 x 265.1 um, the tiles (green outlines) are drawn with their own
+placed cells (blue), each monitor (orange) in its keep-out (violet), and the
+eight banks (red) stand back to back in pairs in the spine.
 
-## Status
+## Release 1.0
 
-The design is not signed off. The last whole run, `make signoff` from a
-clean checkout of commit 2dc8df6, ended SIGNOFF OPEN at both levels
-(runs/signoff_clean.rst). Since then the flow has been changed at the causes
-that run showed, and each change was judged on scratch builds of the
-committed flow, not yet by a whole clean run:
+Release 1.0 is the run of runs/release_1_0.rst: `make signoff
+NUM_CORES=12 TILE_NUM_CORES=7` and then `make handoff` on a fresh clone of
+commit 2f8a027, fast-forwarded to commit 38e2091 (pending list, memory
+BIST check and records only) before the top's sign-off, started 2026-12-26
+00:32 UTC. Every figure in this README without another run named comes from
+that run.
 
-- Tile, the flow of commit ee552e7 (operand registers left where global placement puts them, a 280 ps repair limit, a 60 ps setup margin and wires scaled by 1.25 at global routing; runs/tile_closure.rst): routed to 0 markers in 14 passes, and a full `signoff run` met setup (+7.2 ps at SS) and hold (+2.4 ps at FF) in every mode. Its only misses were 16 slew pins at SS (336.4 ps), the SE pins of the B-word clock gates on one `scan_mode` buffer, which the flow SDC had held constant, and the record of the old figures. The flow SDC now leaves `scan_mode` free for repair (commit 264b63a). That tile, routed to 0 markers in 33 passes, meets setup (+0.6 ps at SS), hold (+2.8 ps at FF) and the slew limit at every corner in `signoff --only electrical,slack`, so no tile row is left in signoff/pending, and a full `signoff run --record` on that build ended SIGNOFF PASS odn_tile (27 checks passed, runs/tile_closure.rst). It is a scratch build of the committed flow, not yet the clean `make signoff`; the top of build e6 below was built on its views.
-- Top, the flow of commit ec8aa99 on the views of the tile that passes (runs/top_closure.rst, build e6): each clock gate's registers are balanced against the ungated registers by delay buffers ahead of the gate, after the tree and again after global routing, and `wr_valid`'s input buffer sits at its pin with the write beat gates' enable drivers beside their gates. Routed to 0 markers, `signoff --only ir,clocks,electrical,slack` (a partial run on a scratch build) passed the clocks check (port register skew 27.4 ps, was 69.2 ps) and IR drop; the write beat gate enables and the scan outputs now meet setup. The ECO stage on that routed database (repair on its own extraction, then every net routed again along the global route's guides; now in the chain) took sign-off's hold misses from 81 endpoints to 2 and the slew pins from 18 to none, with 12 router violations left at the 30-pass limit of that run.
+- `odn_tile`: **SIGNOFF PASS** (29 checks passed). The routed tile is equal
+  to that of build e5, whose full sign-off had passed before.
+- `odn_top`: **SIGNOFF FAIL** (24 checks passed; failed: routing, drc,
+  lvs, electrical; open: slack, record). The top is not signed off.
 
-Open at the top: setup -73.0 ps at SS on 8 endpoints, all scan inputs of the far tiles 3 and 7 in func and mbist (the 40% port budget over about 450 um of wire, then the tile's own hold buffers behind its pin; the same tiles' scan outputs have only 34.5 ps, so no clock offset of the tiles closes both), and after the ECO hold -6.8 ps (TT) and -18.2 ps (FF) on two scan links inside one gated group; the ECO stage with its committed settings (the flow's 10 ps of hold margin, the router's own limit of passes) has not been run whole; with 25 ps of margin it changed ten times the cells and left setup at -259.8 ps, so that margin was dropped. Flat timing across the hierarchy gives -64.9 ps of setup at SS across the tile boundary (the same scan inputs), -5.8 ps of hold at SS there (tile 1's `fill_credit` into the top) and +2.0 ps at FF. drc, lvs, the functional checks and the other own measurements were not run on the new builds. Every open item stands in signoff/pending with
-its figure. Still to do: one clean `make signoff` and `make handoff` of the committed
-flow, which builds the top on the views of the tile that the flow now makes,
-and release 1.0 from that run.
+Open at the top, each in signoff/pending with its figure:
+
+- routing and drc: 32,210 rule breaks in sign-off's routing check (22,319
+  M2 minimum areas first) and 26,676 in its drc, because the ECO stage
+  wrote the routed database after an extraction that drops the router's
+  patch shapes. The stage now writes it first (commit 65d6d25), which has
+  not been run. 39 'M5 may not bend' breaks at the south die edge are not
+  yet explained.
+- lvs: 7 M2 shapes of the database missing from the GDS, and one short
+  joining VSS with `op_a[123]`, `op_a[1056]` and `op_a[1212]`; cause not
+  found.
+- electrical: 3 pins over the 320 ps slew limit at SS (worst 349.1 ps).
+- slack: setup -114.3 ps at SS on 15 endpoints in func and mbist, the scan
+  inputs of the far tiles 3 and 7, and -17.6 ps on tile 7's scan output
+  `scan_out[30]`. Hold is met at every corner (+0.07 ps at FF). The scan
+  ports carry data only in shift (10 ns, met with 4.7 ns to spare); the
+  40% budget that they are given in func and mbist asks more than the
+  customer's targets (scan shift at 100 MHz).
+- record: runs/signoff.csv still holds the top's figures of the build of
+  commit 2dc8df6; the release run was not recorded with `--record`.
 
 RTL freeze is declared at commit a62e504 (Chaconne-ODN specification, RTL
 freeze): from then on an RTL change needs a reason from a report, a review
 or a failing test.
+
+## Targets and results
+
+Release 1.0 (runs/release_1_0.rst) unless another run is named; the
+commit of each run is given in its record.
+
+| target | limit | measured | run |
+|---|---|---|---|
+| core clock at SS, tile: setup WNS in func and shift, hold at FF | 889 ps met, hold met | setup +0.6 ps (func), +140.5 ps (shift); hold +2.8 ps at FF, +20.7 ps at SS | `signoff run` in `make signoff` |
+| core clock at SS, top: setup WNS in func, mbist and shift, hold at SS, TT and FF | 889 ps met, hold met | setup -114.3 ps at SS in func and mbist (scan inputs of tiles 3 and 7), +4,722 ps in shift; +52.4 ps at TT, +129.8 ps at FF; hold +11.4 / +4.5 / +0.07 ps at SS / TT / FF | `signoff run` in `make signoff` |
+| tile operand bits per cycle (lowest tile, sustained workload) | 1,024 | 1,024 at both levels | sign-off's bench |
+| line and branch coverage, tile and top | 90% | tile 100% and 100%, top 99.2% and 96.1% | sign-off's coverage |
+| mutants caught (all, control), tile and top | 85%, 70% | tile 100%, 95%; top 100%, 90% (two control mutants of `odn_ahb` survive, doc/verification.rst, Mutants) | sign-off's mutants |
+| tile die area, utilization as the specification defines it | at most 10,150 um2, 52% (the script allows 2 points) | 9,934.9 um2, 53.99% | sign-off, `make tile-measure-utilization` |
+| top die area, utilization | at most 131,000 um2 | 128,514.4 um2; 75.05% with tiles and banks, standard cells 14.75% of the core | sign-off, `make top-measure-utilization` |
+| SLVT share of cells | at most 28% at each level | 0% at both (tile 32,334 cells, top 40,003) | `make tile-measure-slvt`, `make top-measure-slvt` |
+| monitor keep-out: cells, and shapes below M7 | none | 0 and 0 in the tile, 0 and 0 in the 8 boxes at the top | `make tile-measure-keepout`, `make top-measure-keepout` |
+| static IR drop at 1.25 times the workload's power, tile fed at the top's M8 landings, drops of both levels added | 3% per rail, everywhere, around the keep-out included | tile VDD 0.498%, VSS 0.539% (the worst of each within 5 um of the keep-out); top VDD 1.309%, VSS 1.201%; both levels added VDD 1.807%, VSS 1.740% | `make tile-measure-ir`, `make top-measure-ir`; maps below |
+| clock insertion delay and skew, func | figures only | tile core_clk SS 246.1 to 326.9 ps (skew 80.9 ps), FF 130.9 to 180.1 ps (49.2 ps); top at SS: core_clk 541.7 to 829.6 ps counting the tiles' registers (skew 287.9 ps; sign-off's skew among the top's own registers 116.3 ps), tile clock pins 299.4 to 411.8 ps, bank clock pins 560.7 to 724.6 ps, hclk 157.9 to 218.0 ps (60.1 ps), tck 135.8 to 159.5 ps (23.7 ps). FF: core_clk 311.3 to 473.4 ps (162.1 ps), hclk 42.6 ps, tck 14.4 ps skew. In the release run the top's script failed on a report line it did not know (`internal clock latency`) after its SS figures; the FF figures come from the script of commit d2287b5, which reads that line, run on the release build after it | `make tile-measure-clocks`, `make top-measure-clocks` |
+| flat timing across the hierarchy, func | met | SS: setup -139.5 ps (all across the tile boundary, tile 7's scan input), hold -42.0 ps, across the boundary +42.5 ps; FF: setup +118.2 ps, hold -20.6 ps, across the boundary +7.4 ps | `make top-measure-flat` |
+| scan chains | at most 1,500 flops, one clock each | 40 chains: 32 through the tiles (1,415 to 1,416 flops), 7 of 981 on core_clk and 1 of 284 on hclk at the top | flows' chain reports |
+| scan shift through every chain, final netlists | all pass | tile 4 of 4, top 40 of 40 (32 through the tiles); each level's broken-chain case rejected | `make scan-shift-tile`, `make scan-shift-top` and their bad cases |
+| MBIST March B on all eight banks through the TAP, final top netlist with the tiles' routed netlists | all pass | 8 of 8 banks passed (1,517 s in Icarus); the stuck-cell case (tiles from the RTL) fails bank 5 alone | `make mbist-netlist`, `make mbist-netlist-bad` |
+| four-state reset simulation, final netlists | no unknown control output | tile 5 of 5, top 9 of 9 with `tck` running and stopped; the bad case rejected | `make fourstate-netlist` |
+| DRC, LVS, routing rules | no class beyond a stock block's, clean, clean | tile: all pass; top: drc 26,676 breaks beyond the stock classes, lvs 7 shapes missing and 1 short, routing 32,210 breaks (patch shapes dropped by the ECO stage) | sign-off's drc, lvs, routing |
+
+IR maps of each rail at 1.25 times the workload's power, from release 1.0:
+runs/odn_tile_ir_VDD.png, runs/odn_tile_ir_VSS.png (the tile, red at 1.0%)
+and runs/odn_top_ir_VDD.png, runs/odn_top_ir_VSS.png (the top, red at 2.0%);
+runs/release_1_0.rst gives their colour and length scales. The top's power
+and IR figures rest on the typical-only bank model and are estimates
+(doc/integration.rst, Estimates from the bank model).
+
+Earlier runs and their figures are in runs/runs.rst and the records it
+names.
 
 ## Hand-off
 
@@ -46,51 +102,9 @@ alone in the functional mode and without driving cells, netlists for
 simulation and for LVS, sign-off's SPEF per corner and the SDC of each
 mode. The views are built, never committed. doc/integration.rst describes
 clocks, resets, budgets, pins, supply, the monitor's alert, scan, the MBIST
-procedure and the views. On the routed builds of the clean run the target
-wrote all 24 views and the manifest in 186 s.
-
-## Targets and results
-
-| target | limit | measured | run |
-|---|---|---|---|
-| tile operand bits per cycle (lowest tile, sustained workload) | 1,024 | 1,024 | `signoff --only bench`, both levels, commit a8c1ee3 |
-| tile setup WNS at SS, func, after global placement | -44 ps or better | -3.7 ps without scan, -17.2 ps with four chains stitched | `make tile-place`, see runs/tile_trial.rst |
-| tile scan chains | at most 1,500 flops, one clock | 4 chains of 1,415 to 1,416 flops, core_clk | `make tile-check-floorplan` |
-| top setup WNS at SS, func and mbist, after global placement | -44 ps or better | -38.3 ps | `make top-place` on the placed tile's views, see runs/top_trial.rst |
-| tile cells, first synthesis | planned 27,000 | 28,324 | `make tile-synth` |
-| tile utilization (cells, taps, tree and monitor over core) | 52% | 52.4% with scan stitched and the tree allowed for | `make tile-check-floorplan` |
-| SLVT share of cells, tile and top | at most 28% | 0% and 0% | `make tile-place`, `make top-place` |
-| top cells of its own, first synthesis | planned 17,000 | 18,993 with the banks | `make top-synth` |
-| mutants caught, top (all, control) | 85%, 70% | 96.7%, 90% | `signoff --only mutants` |
-| line and branch coverage, tile and top | 90% | 100% and 100%, 99.2% and 96.0% | `signoff --only coverage` |
-| mutants caught, tile (all, control) | 85%, 70% | 100%, 90% | `signoff --only mutants` |
-| tile after routing: setup WNS at SS, hold at FF, router markers | met, met, 0 | -70.2 ps on 42 endpoints, +2.1 ps, 0 | `make tile-route` and a full `signoff run` on it, see runs/tile_route_clean.rst; the repair stage on the routed database was not finished |
-| tile sign-off, full run (func and shift) | SIGNOFF PASS | FAIL on slack and electrical (235 pins over the 320 ps slew limit at SS); the other 26 checks passed, gatesim among them | `signoff run signoff/odn_tile.toml --record`, runs/tile_signoff.rst |
-| tile utilization as the specification defines it, die area | 52% | 52.93%, die 9,934.9 um2 | `make tile-measure-utilization` on the routed tile |
-| tile SLVT share of cells | at most 28% | 0% | `make tile-measure-slvt` on the routed tile |
-| tile keep-out: cells, and shapes below M7 in the monitor box | none | 0 and 0 | `make tile-measure-keepout` on the routed tile |
-| tile clock insertion delay and skew, func | figures only | SS 248.0 to 329.5 ps, skew 81.5 ps; FF 132.0 to 187.5 ps, skew 55.5 ps | `make tile-measure-clocks` on the routed tile |
-| tile static IR drop at 1.25 times the workload's power (14.5 mW), fed at the top's M8 landings | 1.0% (the tile's 0.8% share scaled by 1.25, specification, IR drop) | VDD 0.599%, VSS 0.585% (maps runs/odn_tile_ir_VDD.png, runs/odn_tile_ir_VSS.png) | `make tile-measure-ir`, with the landings from the top's global-route database and the power of runs/tile_signoff.rst |
-| four-state reset simulation, tile netlist | no unknown control output | 5 passed, 0 failed | `make fourstate-netlist` (tile part) on the routed tile |
-| top sign-off, full run (func, mbist and shift) | SIGNOFF PASS | FAIL; see runs/top_signoff.rst for every check | `signoff run signoff/odn_top.toml --record` |
-| whole sign-off from a clean checkout | SIGNOFF PASS at both levels | SIGNOFF OPEN at both levels; crossings and structure pass since (`signoff run --only crossings,structure`) | `make signoff`, runs/signoff_clean.rst |
-| top setup and hold at SS, func, routed | met | -1,331.7 ps on 732 endpoints, hold -724.3 ps on 526 | runs/top_signoff.rst |
-| top die area and utilization as the specification defines it | figures for the outline | die 128,514.4 um2, 74.90% (cells and macros over core), standard cells 14.24% | `make top-measure-utilization` on the routed top |
-| top SLVT share of cells | at most 28% | 0% | `make top-measure-slvt` |
-| keep-out over each tile at the top: cells, shapes below M7 | none | 0 and 0 in 8 boxes | `make top-measure-keepout` |
-| top clock insertion delay and skew, func, SS | figures only | core_clk 536.1 to 1,459.3 ps (skew 923.2 ps), hclk skew 59.2 ps, tck skew 23.2 ps | `make top-measure-clocks` |
-| flat timing across the hierarchy, func, SS | met | clean run: setup -1,331.6 ps, hold -724.5 ps; across the tile boundary setup -966.5 ps, hold +40.1 ps. New builds (top of commit 264b63a on the tile of ee552e7): setup -73.9 ps (all of it across the boundary), hold -54.4 ps at SS and -40.2 ps at FF, across the boundary +32.1 and -8.0 ps. Build e6 (top of the flow of commit ec8aa99 on the tile of 264b63a): setup -64.9 ps at SS (all across the boundary, scan inputs of the far tiles), hold -41.8 ps at SS and -17.6 ps at FF, across the boundary -5.8 and +2.0 ps; after its ECO setup -63.3 ps, hold -12.5 ps at SS and -18.2 ps at FF, across the boundary -4.5 and +2.4 ps | `make top-measure-flat`, runs/top_closure.rst |
-| top static IR drop at 1.25 times the workload's power (176.1 mW) | the specification's | VDD 2.819%, VSS 191.6% (port buffers in the die-edge rows, off the grid); maps runs/odn_top_ir_VDD.png, runs/odn_top_ir_VSS.png | `make top-measure-ir` |
-| MBIST March B on all eight banks through the TAP, final top netlist (tiles as RTL) | all pass | 8 passed, 0 failed; the stuck-cell case fails bank 5 alone | `make mbist-netlist`, `make mbist-netlist-bad` |
-| scan shift through every chain, final netlists | all chains | 40 passed, 0 failed (32 tile chains through the tiles, top chains 32 to 39); the broken-chain case fails exactly its chains | `make scan-shift-top`, `make scan-shift-top-bad` (bad case run on the earlier stand-in netlist) |
-| four-state reset simulation, final netlists | no unknown control output | tile 5 passed; top 9 passed, with tck running and stopped | `make fourstate-netlist` |
-| tile sign-off, full run, flow of commit ee552e7 (scratch build) | SIGNOFF PASS | FAIL: slack and record only for a stale pending row and the old recorded slack, electrical open (16 slew pins at SS, 336.4 ps); setup +7.2 ps at SS, hold +2.4 ps at FF, 0 markers; the other 25 checks passed | `signoff run signoff/odn_tile.toml -j 3`, runs/tile_closure.rst |
-| tile sign-off, full run, flow of commit 264b63a (scratch build) | SIGNOFF PASS | SIGNOFF PASS odn_tile, 27 checks passed: setup +0.6 ps at SS, hold +2.8 ps at FF, no slew pin over 320 ps, 0 markers | `signoff run signoff/odn_tile.toml -j 14 --record`, runs/tile_closure.rst |
-| top routed on the new tile views, commit 264b63a (scratch build) | met, met, 0, limits | setup -85.7 ps on 9 (beat gate enables), hold -53.7 ps at SS and -40.0 ps at FF, 12 slew pins at SS, clock slew met, port register skew 69.2 ps, IR passes | `signoff --only ir,clocks,electrical,slack`, runs/top_closure.rst |
-| top routed on the passing tile's views, flow of commit ec8aa99 (build e6, scratch) | met, met, 0, limits | setup -74.1 ps on 8 (scan inputs of tiles 3 and 7), hold -41.2 ps at SS and -17.6 ps at FF, 18 slew pins at SS, clocks check passed (port register skew 27.4 ps), IR passes | `signoff --only ir,clocks,electrical,slack`, runs/top_closure.rst |
-| the same build after the ECO stage (30-pass router limit, 12 router violations left) | met, met, 0, limits | setup -73.0 ps on 8 (the same scan inputs), hold met at SS, -6.8 ps at TT and -18.2 ps at FF on 2, no slew pin over, clocks check passed | `signoff --only clocks,electrical,slack`, runs/top_closure.rst |
-
-Figures name the run that made them; runs/runs.rst lists every run.
+procedure and the views. In release 1.0 the target wrote all 25 views
+(12 of the tile, 13 of the top) and the manifest in 2 min 42 s; the top's
+views carry its open items.
 
 ## Building
 
@@ -109,9 +123,9 @@ tool. Only `SIGNOFF PASS` from `signoff` counts as signed off.
 | `make top-cts`, `make top-grt`, `make top-route`, `make top-eco`, `make top-final`, `make top-images` | the top's clock tree, global and detailed routing, the repair on the routed database (hold, slew and setup on its own extraction, then every net routed again along the global route's guides), GDS with the tile's layout, and its pictures; `make top-check-test` shows the scan checks reject a bad stitching |
 | `make tile-measure`, `make top-measure` and their `-bad` targets | own measurements: utilization, SLVT share, keep-out, clock insertion delay and skew, IR maps at 1.25 times the workload's power; at the top also flat timing across the hierarchy |
 | `make fourstate-netlist` | the four-state reset simulation on the final netlists |
-| `make signoff` | every level to GDS, `signoff run` on each, then every own check, the tile's beside the top's build; writes a table of steps, times and verdicts to build/signoff_summary.rst. From a clean checkout of 2dc8df6 on twelve threads: 5 hours, both levels SIGNOFF OPEN, the top's own flat timing and IR drop failing (runs/signoff_clean.rst) |
+| `make signoff` | every level to GDS, `signoff run` on each, then every own check, the tile's beside the top's build; writes a table of steps, times and verdicts to build/signoff_summary.rst. `TILE_NUM_CORES` sets the tile's threads alone (its layout repeats only on the same count). Release 1.0 (`NUM_CORES=12 TILE_NUM_CORES=7`): 6 h 37 min, runs/release_1_0.rst |
 | `make handoff` | after `make signoff`: each level's hand-off views in build/handoff (GDS, LEF abstract, Liberty at SS, TT and FF each from a session of its own in the functional mode without driving cells, netlists for simulation and for LVS, sign-off's SPEF per corner, SDC per mode) with a manifest of files, sizes, checksums, databases and commit; the views are never committed |
-| `make scan-shift-tile`, `make scan-shift-top`, `make mbist-netlist` | shift through every scan chain of the routed netlists, and March B on all eight banks through the TAP on the top netlist; each has a `-bad` target that must be rejected |
+| `make scan-shift-tile`, `make scan-shift-top`, `make mbist-netlist` | shift through every scan chain of the routed netlists, and March B on all eight banks through the TAP on the top netlist with the tile's routed netlist in all eight places (about 25 minutes); each has a `-bad` target that must be rejected (the memory BIST's with the tiles from the RTL) |
 
 `build/` is where every result goes; it may be a link to a cache folder.
 
