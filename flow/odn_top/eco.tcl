@@ -17,6 +17,14 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set parasitics $::env(RESULTS_DIR)/5_route_routed.spef
 write_spef $parasitics
+# Nets that the repair makes or changes lose their extracted parasitics.
+# With no estimate chosen the resizer timed them on wire-load models
+# (EST-0027): in release 1.0's top it put a BUFx2 halfway along the net
+# from the west edge to tile 7's scan_in[2], which routed at 42 fF, and
+# sign-off found there its worst slew (349 ps) and its worst setup path
+# (-114.3 ps). Placement estimates are chosen first, so that the changed
+# nets get them, and the extraction is read over them for every other net.
+estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $parasitics
 }

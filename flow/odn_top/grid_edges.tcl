@@ -139,3 +139,119 @@ foreach bank $banks {
   }
 }
 puts "bank edges: $added M5 straps beside the banks"
+
+# The operand pins stand on the die edge straight beyond their tile pins
+# (floorplan.tcl), on M3 and M5, and reach 0.288 um in, past the edge rail.
+# The M5 stubs above and their via stacks on the edge rail fall on the
+# same tracks: in release 1.0, 92 pins overlapped a VSS stub or via and 18
+# more stood closer than the layer's spacing, sign-off's lvs found VSS
+# shorted with three operand outputs, and its drc 39 'M5 may not bend' at
+# the south edge. Each such pin moves along its edge to the nearest track
+# where it clears every supply shape and every other pin on its layer.
+proc odn_supply_boxes {block layers} {
+  set shapes [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} continue
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          lassign [$box getViaXY] x y
+          foreach via_box [[$box getBlockVia] getBoxes] {
+            set name [[$via_box getTechLayer] getName]
+            if {[lsearch -exact $layers $name] < 0} continue
+            dict lappend shapes $name [list [expr {$x + [$via_box xMin]}] [expr {$y + [$via_box yMin]}] \
+              [expr {$x + [$via_box xMax]}] [expr {$y + [$via_box yMax]}]]
+          }
+        } elseif {[lsearch -exact $layers [[$box getTechLayer] getName]] >= 0} {
+          dict lappend shapes [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+  return $shapes
+}
+
+proc odn_box_clear {box others spacing} {
+  lassign $box x0 y0 x1 y1
+  foreach other $others {
+    lassign $other a0 b0 a1 b1
+    if {$x0 < $a1 + $spacing && $x1 > $a0 - $spacing && $y0 < $b1 + $spacing && $y1 > $b0 - $spacing} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set pin_layers {M3 M5}
+set supply [odn_supply_boxes $block $pin_layers]
+set die [$block getDieArea]
+set pins [dict create]
+foreach term [$block getBTerms] {
+  if {[[$term getNet] isSpecial]} continue
+  foreach pin [$term getBPins] {
+    foreach box [$pin getBoxes] {
+      set name [[$box getTechLayer] getName]
+      if {[lsearch -exact $pin_layers $name] < 0} continue
+      if {[$box yMin] > [$die yMin] && [$box yMax] < [$die yMax]} continue
+      dict lappend pins $name [list $term [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+set moved 0
+foreach name $pin_layers {
+  if {![dict exists $pins $name]} continue
+  set layer [$tech findLayer $name]
+  set spacing [$layer getSpacing]
+  lassign [[$block findTrackGrid $layer] getGridPatternX 0] origin count step
+  set entries [dict get $pins $name]
+  set boxes [lmap entry $entries {lrange $entry 1 4}]
+  set supply_boxes [expr {[dict exists $supply $name] ? [dict get $supply $name] : {}}]
+  for {set i 0} {$i < [llength $entries]} {incr i} {
+    lassign [lindex $entries $i] term x0 y0 x1 y1
+    if {[odn_box_clear [list $x0 $y0 $x1 $y1] $supply_boxes $spacing]} continue
+    set others [lreplace $boxes $i $i]
+    set half [expr {($x1 - $x0) / 2}]
+    set track [expr {round(double(($x0 + $x1) / 2 - $origin) / $step)}]
+    set found ""
+    for {set distance 1} {$distance <= 40 && $found eq ""} {incr distance} {
+      foreach candidate [list [expr {$track - $distance}] [expr {$track + $distance}]] {
+        set x [expr {$origin + $candidate * $step}]
+        set box [list [expr {$x - $half}] $y0 [expr {$x + $half}] $y1]
+        if {[odn_box_clear $box $supply_boxes $spacing] && [odn_box_clear $box $others $spacing]} {
+          set found $x
+          break
+        }
+      }
+    }
+    if {$found eq ""} {
+      utl::error FLW 913 "[$term getName]: no free $name track within 40 of [ord::dbu_to_microns [expr {($x0 + $x1) / 2}]] um"
+    }
+    set edge [expr {$y0 <= [$die yMin] ? [$die yMin] : [$die yMax]}]
+    place_pin -pin_name [$term getName] -layer $name \
+      -location [list [ord::dbu_to_microns $found] [ord::dbu_to_microns $edge]] \
+      -pin_size [list [ord::dbu_to_microns [expr {$x1 - $x0}]] [ord::dbu_to_microns [expr {$y1 - $y0}]]] \
+      -force_to_die_boundary
+    lset boxes $i [list [expr {$found - $half}] $y0 [expr {$found + $half}] $y1]
+    incr moved
+  }
+}
+
+# every edge pin is checked again as placed
+set supply [odn_supply_boxes $block $pin_layers]
+set touching 0
+foreach term [$block getBTerms] {
+  if {[[$term getNet] isSpecial]} continue
+  foreach pin [$term getBPins] {
+    foreach box [$pin getBoxes] {
+      set name [[$box getTechLayer] getName]
+      if {![dict exists $supply $name]} continue
+      if {![odn_box_clear [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] [dict get $supply $name] [[$box getTechLayer] getSpacing]]} {
+        incr touching
+      }
+    }
+  }
+}
+if {$touching} {
+  utl::error FLW 914 "$touching pins on M3 or M5 still touch a supply shape"
+}
+puts "edge pins: $moved moved off the supply shapes"
