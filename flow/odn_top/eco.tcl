@@ -37,6 +37,9 @@ set before [odn::eco_snapshot]
 remove_fillers
 global_route -start_incremental
 
+# the tiles' scan links get repeaters of their own (scan_repeaters.tcl)
+source $::env(ODN_ROOT)/flow/odn_top/scan_repeaters.tcl
+
 repair_design
 repair_timing -setup -skip_pin_swap -skip_buffer_removal -setup_margin 0
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations

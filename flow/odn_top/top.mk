@@ -116,7 +116,7 @@ $(TOP)/route.done: $(TOP)/route.hash
 # 30% of its first pass).
 TOP_ECO_SETTINGS =
 $(TOP)/eco.hash: $(TOP)/route.done FORCE
-	@scripts/stamp.sh $@ "$$(cat $<) $(TOP_ECO_SETTINGS)" $(TOP_FLOW) flow/odn_top/eco.tcl
+	@scripts/stamp.sh $@ "$$(cat $<) $(TOP_ECO_SETTINGS)" $(TOP_FLOW) flow/odn_top/eco.tcl flow/odn_top/scan_repeaters.tcl
 
 $(TOP)/eco.done: $(TOP)/eco.hash
 	$(TOP_ORFS) $(TOP_ECO_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/odn_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
