@@ -303,7 +303,11 @@ M7, and M8 and M9 carry the supply alone.
 
 The operand pins are on the north and south die edges. Each lies straight
 beyond the tile pin that it serves, on that pin's layer (M3 or M5), so the
-8,200 operand pins follow the order of the tiles' operand pins. All other
+8,200 operand pins follow the order of the tiles' operand pins. A pin that
+would touch, or stand closer than its layer's spacing to, a supply strap
+or via on the edge rail moves along the edge to the nearest free track of
+its layer (110 pins in the floorplan of release 1.0, each by a few tracks);
+the order is kept. All other
 pins are on the west edge within the spine, evenly spaced and
 alternating between M4 and M6, in this order from south to north:
 
@@ -444,7 +448,9 @@ on a synchronizer's first stage.
 
 The four chains of tile *t* pass from the top's ``scan_in[4t+b]`` straight to
 the tile's ``scan_in[b]`` and back from its ``scan_out[b]`` to the top's
-``scan_out[4t+b]``, so the top has 40 chains, none over 1,500 flops. Each
+``scan_out[4t+b]``, so the top has 40 chains, none over 1,500 flops. On the
+way the links pass through buffers alone (repeaters at most 80 um apart on
+links over 30 um), and no register. Each
 level's flow writes the order of its chains (chain, position and instance)
 beside its netlist.
 

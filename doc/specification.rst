@@ -521,7 +521,9 @@ and banks *c* and *c* + 4 back to back at the middle of the tile width,
 centred in the spine. Bank *c* (16.72 x 84 um) has its pins to the west and
 bank *c* + 4 is mirrored (MY) with its pins to the east. Each operand pin
 lies on the north or south die edge straight beyond the tile pin that it
-serves and on that pin's layer (M3 or M5). All other pins are on the west
+serves and on that pin's layer (M3 or M5), moved along the edge to the
+nearest free track where it would touch or crowd a supply shape of the edge
+rail. All other pins are on the west
 edge within the spine, alternating between M4 and M6, in the order given in
 the Chaconne-ODN integration notes, Pins and layers. Signals are routed on
 M2 to M7, and M8 and M9 carry the supply alone.
