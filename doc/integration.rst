@@ -449,8 +449,7 @@ on a synchronizer's first stage.
 The four chains of tile *t* pass from the top's ``scan_in[4t+b]`` straight to
 the tile's ``scan_in[b]`` and back from its ``scan_out[b]`` to the top's
 ``scan_out[4t+b]``, so the top has 40 chains, none over 1,500 flops. On the
-way the links pass through buffers alone (repeaters at most 80 um apart on
-links over 30 um), and no register. Each
+way the links pass through buffers alone, and no register. Each
 level's flow writes the order of its chains (chain, position and instance)
 beside its netlist.
 

@@ -35,9 +35,7 @@ odn::eco_figures "eco before"
 
 set before [odn::eco_snapshot]
 remove_fillers
-
-# the tiles' scan links get repeaters of their own (scan_repeaters.tcl)
-source $::env(ODN_ROOT)/flow/odn_top/scan_repeaters.tcl
+global_route -start_incremental
 
 repair_design
 repair_timing -setup -skip_pin_swap -skip_buffer_removal -setup_margin 0
@@ -46,14 +44,10 @@ repair_timing -setup -skip_pin_swap -skip_buffer_removal -setup_margin 0
 odn::eco_figures "eco repaired, before legalisation"
 
 # Unchanged cells are held in place (flow/lib/eco.tcl). Every wire is then
-# taken out, the design is routed globally afresh with the flow's layer
-# settings (grt.tcl, sourced above), and routed in detail along those
-# guides: with only the changed nets taken out, the detailed router routed
-# every net again over the old wires and counted 506,310 violations at 30%
-# of its first pass. The stage used to keep an incremental global route
-# open from before the repair; under it the scan links' buffers could not
-# be taken out (remove_buffers stopped with GRT-0703), and the global
-# route alone takes about a minute (63 s in the flow's own stage).
+# taken out and the design routed again along the incremental global
+# route's guides: with only the changed nets taken out, the detailed router
+# routed every net again over the old wires and counted 506,310 violations
+# at 30% of its first pass.
 odn::eco_legalise $before
 set unrouted 0
 foreach net [[ord::get_db_block] getNets] {
@@ -63,7 +57,7 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 puts "eco: the wires of $unrouted nets taken out"
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt -congestion_iterations 30 -verbose
+global_route -end_incremental
 
 set arguments {}
 foreach {variable option} {dbProcessNode -db_process_node OR_SEED -or_seed OR_K -or_k
