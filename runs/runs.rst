@@ -318,3 +318,43 @@ overflow, DRC is the router's count.
      - 0 in the flow; 32,210 in sign-off's routing check (patch shapes dropped)
      - 128,514.4 (die)
      - release_1_0.rst
+   * - top: release 1.0's routed database, ECO and final stages again with the database written before the extraction, build e11 (eight threads)
+     - odn_top
+     - ECO route, GDS
+     - -114.5 (flow's figure, both corners)
+     -
+     - +0.1 (both corners)
+     - 0
+     - 0
+     -
+     - top_after_release.rst
+   * - top: build e11's ECO with 257 repeaters on 56 tile scan links and a fresh global route, build e11b (eight threads)
+     - odn_top
+     - ECO route
+     - -97.2 (flow's figure, both corners)
+     -
+     - -20.4 (both corners)
+     - 0
+     - 0
+     -
+     - top_after_release.rst
+   * - top: repeaters on the scan links under the incremental global route, build e11c (six threads)
+     - odn_top
+     - ECO route, stopped on unrouted nets
+     - -60.8 before legalisation (repair's figure)
+     -
+     -
+     -
+     - 0
+     -
+     - top_after_release.rst
+   * - top: built again from the floorplan with the edge pins moved and the ECO fixes, build e12 (commit f434991's flow, twelve threads)
+     - odn_top
+     - GDS, full sign-off: SIGNOFF FAIL (clocks, levels for want of the tile's own run in the clone; routing, drc and lvs only on stale pending rows)
+     - -126.3
+     -
+     - +4.3
+     - 0
+     - 0
+     - 128,510 (die)
+     - top_after_release.rst

@@ -1,0 +1,249 @@
+Top after release 1.0: patch shapes, edge pins, ECO estimates, scan links
+=========================================================================
+
+Release 1.0's top (runs/release_1_0.rst) failed sign-off's routing, drc,
+lvs, electrical and slack checks. These runs read each failure on the
+release's own databases, in scratch copies of the working tree with the
+release's build folders copied in, and build the top again with the fixes.
+
+Patch shapes lost in the ECO stage
+----------------------------------
+
+Sign-off's routing check counted 22,319 M2 min-area violations with the
+note that no wire has a patch. The router's patch shapes, counted as RECT
+entries of each net's wire on the release's databases (OpenROAD's wire
+decoder, a short script run by hand):
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - wires
+     - patch rectangles
+   * - 5_2_route.odb (detailed route)
+     - 48,147
+     - 62,883
+   * - 5_route_routed.odb (input of the ECO stage)
+     - 48,147
+     - 62,883
+   * - 5_2_route.odb after ``extract_parasitics``, in a session of its own
+     - 48,147
+     - 0
+   * - 5_route.odb and 6_final.odb (written by the ECO stage after its
+       extraction)
+     - 49,112
+     - 0
+
+The extraction drops the patches from the database in memory, and the ECO
+stage wrote its database after its last extraction. The stage now writes
+it before (commit 65d6d25). Build e11 (a clone of commit 4318965 with the
+release's build folders, ECO stage and final stage run again on eight
+threads) repeated the release's ECO figures exactly (setup -114.5 ps, hold
++0.1 ps, 29 pins over 280 ps) and its 6_final.odb holds 63,980 patch
+rectangles. The tile's ECO stage is not in its chain (the Makefile), and the
+release tile's databases keep their 85,805 patches.
+
+Operand pins on the edge rail's supply shapes
+---------------------------------------------
+
+Sign-off's lvs found one short, VSS with ``op_a[123]``, ``op_a[1056]`` and
+``op_a[1212]``, and its drc 39 'M5 may not bend' at y = 0.21 um. Probing
+the release's GDS with KLayout at ``op_a[1056]`` (M5, x = 248.7 um, north
+edge) showed the pin under a VSS M5 stub that grid_edges.tcl carries on to
+the edge rail, with the stub's VIA23 to VIA45 stack at the rail (y =
+264.87 um), and at the south marker (65.14, 0.21) the pin of
+``op_a[2357]`` inside the stub from x = 65.04 to 65.16 um. The floorplan
+puts each operand pin straight beyond its tile pin, and the top's M5
+straps over the tiles fall on the same tracks. On the release's floorplan
+database, every signal pin was compared with every supply shape of its
+layer (the via stacks' layer shapes included):
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge and layer
+     - pins overlapping a supply shape
+     - pins closer than the layer's spacing
+   * - north, M5
+     - 29
+     - 0
+   * - north, M3
+     - 17
+     - 9
+   * - south, M5
+     - 29
+     - 0
+   * - south, M3
+     - 17
+     - 9
+
+grid_edges.tcl now moves each such pin along its edge to the nearest track
+of its layer that clears every supply shape and every other pin, and then
+checks all pins again (FLW-914 if any still touches). On the release's
+floorplan database the move took all 110 pins clear; the check alone, run
+on the same database without the move, failed with FLW-914 for 110 pins.
+
+Parasitics of nets that the ECO's repair changes
+------------------------------------------------
+
+Sign-off's worst slew pin (``wire25539/Y``, 349.1 ps) and its worst setup
+path (``scan_in[30]`` to tile 7's ``scan_in[2]``, -114.3 ps) were on one
+BUFx2 that the ECO stage's ``repair_design`` had inserted halfway along the
+link (it is absent from 5_route_routed.odb, where a BUFx12f drove the tile
+pin). The stage read the extraction and chose no estimate, so the resizer
+timed the nets that it changed on wire-load models (EST-0027 in its log).
+With ``estimate_parasitics -placement`` before ``read_spef`` (commit
+450fbcf), the same repair on the release's routed database (a session run
+by hand, four threads) started from the same figures (setup -143.1 ps, hold
+-30.8 ps, 99 slew violations), left 15 slew violations after
+``repair_design`` (51 before), and the tile 7 path at -15.3 ps after the
+setup repair, on the repair's estimates before routing.
+
+Repeaters on the tile scan links
+--------------------------------
+
+The far tiles' scan links miss the specification's 40% port budgets in
+func and mbist. In release 1.0's sign-off report (func, SS) the link to
+tile 3's ``scan_in[1]`` launches at the reference register's clock
+(745.7 ps) plus the budget (355.6 ps), takes 295 ps through four buffers,
+181 ps of it on the last 32.7 fF, and is captured at the tile's pin
+(328.4 ps after the edge) with 125.8 ps of negative setup from the tile's
+model: -83.5 ps. The tiles' registers are clocked 120 to 175 ps ahead of the
+top's mean arrival, which favours the output links by as much as it costs
+the input links; the sum of both is fixed by the budgets.
+
+flow/odn_top/scan_repeaters.tcl (trial, not in the flow) takes a link's
+buffers out and sets BUFx12f repeaters along its L-shaped path. With
+placement estimates on the release's routed top (func, SS; worst input link
+``scan_in[12]``, worst output link ``scan_out[31]``; -84.5 and -82.1 ps
+before):
+
+.. list-table::
+   :header-rows: 1
+
+   * - repeaters
+     - input link (ps)
+     - output link (ps)
+   * - port buffer kept, 45 um steps
+     - -84.1
+     - -88.2
+   * - port buffer kept, 60 um
+     - -58.0
+     - -64.0
+   * - port buffer kept, 80 um
+     - -36.9
+     - -54.4
+   * - port buffer kept, 100 um, BUFx16f
+     - -43.1
+     - -79.4
+   * - a buffer at both ends of every link, 80 um
+     - -66.9
+     - -44.2
+   * - at the port end and, on output links, 3 um from the tile pin, 80 um
+     - -36.8
+     - -44.2
+
+Build e11b, the last row in the ECO stage of the release's routed top (a
+clone of commit 270d821; eight threads). Under the incremental global route
+that the stage keeps open, ``remove_buffers`` stopped with GRT-0703 (no
+segment of the routing connects to the pin position), so e11b routed
+globally afresh after the repair (82 s, no overflow) and then in detail
+(0 violations). Its own extraction gave setup -97.2 ps, hold -20.4 ps and
+60 pins over the flow's 280 ps slew limit, against -114.5 ps, +0.1 ps and
+29 for the incremental stage of build e11. The worst setup path was still
+tile 3's ``scan_in[0]`` (-110.3 ps): of its five repeater nets, three ran
+mostly on M2 and M3 (68.7 um of M2 on one 80 um step); the new global
+route also broke hold on ``u_fill.g_bus[1]`` (-20.4 ps) and setup on a
+fill row register (-62.7 ps). The flow went back to the incremental stage
+(commit f434991).
+
+Build e11c (a clone of commit f434991 with the same repeaters, six
+threads) kept the incremental route: the links were rebuilt right after
+reading the database, before any parasitics and before the incremental
+route opened, their wires taken out so that the extraction left them to
+placement estimates; the route then opened, each link net was reconnected
+to mark it for the route, and for the final incremental route the links
+were marked as clock nets (M4 to M7 in grt.tcl) and as signals again after
+it. A first attempt reconnected the nets after the parasitics were chosen
+and stopped the repair with EST-0104. The second repaired to setup
+-60.8 ps, hold +10.0 ps and 7 slew violations before legalisation, and the
+detailed router reached 0 violations, but the stage then stopped on its
+own check that every net is routed ('eco: the design has unrouted nets').
+Which nets were left was not read; the likeliest are the links, whose
+reconnection may not have given them guides. Repeaters on the scan links
+are not in the flow.
+
+Build e12: the top again with the pin move and the ECO fixes
+------------------------------------------------------------
+
+A clone of the working tree with release 1.0's build folders copied in,
+so that synthesis and the tile (whose inputs had not changed) were reused
+and the top was built again from its floorplan on twelve threads. The
+clone's checkout moved while the build ran: the floorplan stage ran at
+commit 450fbcf, the build was restarted from placement at commit 270d821,
+and the checkout was moved to commit f434991 before the ECO stage began.
+The flow's files of every stage are the same at 450fbcf and f434991 except
+the ECO stage's, which ran at f434991 (the incremental route, with
+placement estimates for changed nets and the database written before the
+extraction); the stages' stamps, computed again with f434991's recipes
+after the build, matched. Placement to GDS took from 08:43 to 11:47 UTC,
+with trials e11b and e11c running beside it.
+
+The flow's figures (both corners unless named):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figure
+   * - floorplan
+     - 110 operand pins moved off the edge rail's supply shapes
+   * - global route, repair after it
+     - worst setup -234.2 ps before and -209.2 ps after the repair
+       (release 1.0: -192.7 and -173.7 ps); at SS in func -246.9 ps, all of
+       the first eight endpoints the far tiles' scan inputs
+   * - detailed route
+     - 0 violations
+   * - ECO, before its repair
+     - setup -125.4 ps, hold -62.0 ps, 140 pins over 280 ps
+   * - ECO, repaired, before legalisation
+     - setup -125.3 ps, hold +10.0 ps, 13 pins over 280 ps
+   * - ECO, after routing again (0 violations)
+     - setup -121.8 ps, hold +4.3 ps, 36 pins over 280 ps
+   * - final, func
+     - SS setup -126.3 ps, hold +9.6 ps; FF setup +87.0 ps, hold +4.3 ps
+
+Sign-off (``signoff run signoff/odn_top.toml -j 10`` in the clone, beside
+the locked limits so that the lock check compared; its full output was
+read):
+
+.. code-block:: text
+
+   SIGNOFF FAIL odn_top (not signed off): 22 passed; failed: routing, drc,
+   lvs, clocks, levels; open: slack, electrical, record; not applicable:
+   frozen, antenna, rebuilt, faults
+
+- routing, drc and lvs: nothing failed but the release's pending rows,
+  which the check asks to remove ('nothing fails under the pending row'):
+  the patch shapes are kept, the edge pins clear the supply, and no short
+  and no missing shape is left. drc ran on 265 of the die's 1,323 windows,
+  as in the release.
+- clocks: one of 598 port registers, ``u_fill.g_repeat[0].b_word[0]``, at
+  769.3 ps against a mean of 700.3 ps at SS (69.0 ps, limit 44.45 ps) and
+  53.9 ps off at TT; the release passed. Its clock path was not read.
+- slack (pending): setup -126.3 ps at SS in func and mbist, on 9 and 10
+  endpoints, ``scan_in[15]`` to tile 3's ``scan_in[3]`` the worst; hold
+  +4.3 ps at FF.
+- electrical (pending): 4 pins over 320 ps at SS and 2 at TT, the worst
+  ``place15898/A`` at 491.6 ps on ``u_fill.g_row[0].word[104]``, driven by
+  one gate to three loads.
+- levels: the clone has no sign-off run of its own tile ('no run of its
+  own has judged this GDS'); the tile's GDS is release 1.0's, which signed
+  off there.
+- record (pending): runs/signoff.csv still holds commit 2dc8df6's top.
+- Passed among others: lock, equiv, rtl, gatesim, bench, coverage,
+  mutants, ir, grid, power, crossings, corners, parasitics. Figures: die
+  128,510 um2, cell area 5,488.3 um2, wire 554,220 um, power 45.932 mW.
+
+Own checks on e12 (make targets in the clone): scan shift through all 40
+chains of the final netlist passed (1,286 s).

@@ -80,7 +80,19 @@ commit of each run is given in its record.
 | scan shift through every chain, final netlists | all pass | tile 4 of 4, top 40 of 40 (32 through the tiles); each level's broken-chain case rejected | `make scan-shift-tile`, `make scan-shift-top` and their bad cases |
 | MBIST March B on all eight banks through the TAP, final top netlist with the tiles' routed netlists | all pass | 8 of 8 banks passed (1,517 s in Icarus); the stuck-cell case (tiles from the RTL) fails bank 5 alone | `make mbist-netlist`, `make mbist-netlist-bad` |
 | four-state reset simulation, final netlists | no unknown control output | tile 5 of 5, top 9 of 9 with `tck` running and stopped; the bad case rejected | `make fourstate-netlist` |
-| DRC, LVS, routing rules | no class beyond a stock block's, clean, clean | tile: all pass; top: drc 26,676 breaks beyond the stock classes, lvs 7 shapes missing and 1 short, routing 32,210 breaks (patch shapes dropped by the ECO stage) | sign-off's drc, lvs, routing |
+| DRC, LVS, routing rules | no class beyond a stock block's, clean, clean | tile: all pass; top in release 1.0: drc 26,676 breaks beyond the stock classes, lvs 7 shapes missing and 1 short, routing 32,210 breaks (patch shapes dropped by the ECO stage, operand pins on supply stubs); top in build e12 after the fixes: all three clean | sign-off's drc, lvs, routing |
+
+After release 1.0 the top was built again (build e12, the flow of commit
+f434991, runs/top_after_release.rst): the ECO stage keeps the router's
+patch shapes and times the nets it changes on placement estimates, and
+the operand pins that fell on the edge rail's supply shapes move to free
+tracks. Its sign-off found routing, drc and lvs clean, setup -126.3 ps at
+SS on the far tiles' scan inputs (the 40% port budgets in func and mbist,
+signoff/pending), hold +4.3 ps at FF, 4 pins over the slew limit at SS,
+and one port register 69.0 ps from the mean clock arrival (limit
+44.45 ps), a new miss; the top is not signed off. Repeaters on the scan
+links were tried (builds e11b and e11c) and are not in the flow. No
+`make signoff` from a clean checkout has been run on this flow.
 
 IR maps of each rail at 1.25 times the workload's power, from release 1.0:
 runs/odn_tile_ir_VDD.png, runs/odn_tile_ir_VSS.png (the tile, red at 1.0%)
