@@ -247,3 +247,25 @@ read):
 
 Own checks on e12 (make targets in the clone): scan shift through all 40
 chains of the final netlist passed (1,286 s).
+The measurements (``make -k NUM_CORES=2 top-measure``, bad cases not run):
+utilization, SLVT share, keep-out and clocks passed (core_clk skew at SS
+329.4 ps counting the tiles' registers, the tiles' own insertion 242.3 to
+292.6 ps; at FF 205.9 ps). Flat timing failed: at SS setup -125.6 ps (the
+scan input across the tile boundary) and hold -38.5 ps, across the
+boundary +36.0 ps; at FF setup +75.2 ps, hold -13.5 ps, and across the
+boundary -6.1 ps (release 1.0: +7.4 ps), whose path was not read. In the
+release's flat run the worst hold path at SS (-42.0 ps) was read: it runs
+from the port ``wr_addr[9]`` to ``u_wrport.beat_1[267]``, whose input delay
+counts from a mean arrival of 597.1 ps in the flat design, where the
+tiles' registers are among those counted, against about 745 ps among the
+top's own registers that sign-off's view of the top counts. The IR
+measurement first stopped for want of the tile's sign-off power table in
+the clone, which was then copied from release 1.0 (same tile).
+The IR measurement then passed (``make NUM_CORES=4 top-measure-ir``): top
+VDD 1.403% and VSS 1.309% at 1.25 times the workload's power, with the
+tile's drop added 1.901% and 1.848% (release 1.0: 1.807% and 1.740%).
+Memory BIST March B through the TAP on the final top netlist with the
+tile's routed netlist in all eight places passed all eight banks (1,673 s
+of simulation), and the four-state reset simulation of the final netlists
+passed (``make fourstate-netlist``). The bad cases of these checks were not
+run on e12.
