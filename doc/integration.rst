@@ -306,8 +306,10 @@ beyond the tile pin that it serves, on that pin's layer (M3 or M5), so the
 8,200 operand pins follow the order of the tiles' operand pins. A pin that
 would touch, or stand closer than its layer's spacing to, a supply strap
 or via on the edge rail moves along the edge to the nearest free track of
-its layer (110 pins in the floorplan of release 1.0, each by a few tracks);
-the order is kept. All other
+its layer (110 pins in build e12, runs/top_after_release.rst). In build
+e12 the operand pins, taken along each edge, follow the order of the tile
+pins that they serve but for 4 of the 8,200, counted by a short script on
+its final database; which moves caused those 4 was not read. All other
 pins are on the west edge within the spine, evenly spaced and
 alternating between M4 and M6, in this order from south to north:
 
