@@ -230,7 +230,9 @@ read):
   as in the release.
 - clocks: one of 598 port registers, ``u_fill.g_repeat[0].b_word[0]``, at
   769.3 ps against a mean of 700.3 ps at SS (69.0 ps, limit 44.45 ps) and
-  53.9 ps off at TT; the release passed. Its clock path was not read.
+  53.9 ps off at TT; the release passed. Sign-off's timing table shows
+  it on a port path only as the last flop of the top's scan chain 38 (its
+  QN drives ``scan_out[38]``); its clock path was not read.
 - slack (pending): setup -126.3 ps at SS in func and mbist, on 9 and 10
   endpoints, ``scan_in[15]`` to tile 3's ``scan_in[3]`` the worst; hold
   +4.3 ps at FF.
