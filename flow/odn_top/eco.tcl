@@ -40,6 +40,12 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -skip_pin_swap -skip_buffer_removal -setup_margin 0
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations
+# The hold buffers load the nets they are put on, and nothing repaired
+# slew after them: build e12's stage ended its repair with 13 pins over the
+# flow's limit, and sign-off's 4 slew misses at SS (worst 491.6 ps at
+# place15898/A) all sat on the net u_fill.g_row[0].word[104], to which the
+# hold repair had added hold27115 (runs/top_after_release.rst).
+repair_design
 repair_timing -setup -skip_pin_swap -skip_buffer_removal -setup_margin 0
 odn::eco_figures "eco repaired, before legalisation"
 
