@@ -44,7 +44,10 @@ proc odn_behind {net gates} {
       }
     } elseif {[dict exists $gates [$inst getName]]} {
       dict lappend found groups [$inst getName]
-    } elseif {[$inst findITerm Y] ne "NULL" && [[$inst findITerm Y] getNet] ne "NULL"} {
+    } elseif {[$inst findITerm Y] ne "NULL" && ([[$inst findITerm Y] getNet] eq "NULL"
+        || [llength [[[$inst findITerm Y] getNet] getITerms]] == 1)} {
+      # the tree builder's dummy loads (clkload*) drive nothing
+    } elseif {[$inst findITerm Y] ne "NULL"} {
       set below [odn_behind [[$inst findITerm Y] getNet] $gates]
       dict set found groups [concat [dict get $found groups] [dict get $below groups]]
       if {[dict get $below blocked]} {
