@@ -741,6 +741,22 @@ own. Six steps around the tree builder shape it:
    parasitics after the tree and again on the global route's parasitics
    before the repair there. Delaying the write beat gates' clock pins with
    their registers gives their enables the time that they missed.
+#. Before that balancing on the global route's parasitics, the tree
+   builder's own delay buffers (``delaybuf_*``) are taken out ahead of
+   gated branches that are late (flow/odn_top/grt_balance.tcl): one a
+   round, where every register behind the buffer sits in a gated group
+   more than half a step (15 ps) late, and no ungated register and no tile
+   is behind it; a bank behind it moves with the gate that shares its
+   clock net. In build e12 the five buffers ahead of ``u_fill.g_repeat[0]``
+   (A and B) and ``g_repeat[1]`` (A) left them 84 to 94 ps late at global
+   routing, and the last flop of scan chain 38, in ``g_repeat[0]``'s B
+   group, 69.0 ps from the port registers' mean at SS in sign-off (limit
+   44.45 ps). In build e13 five such buffers were taken out, and
+   ``g_repeat[0]``'s B group went from 913.6 to 831.0 ps against the
+   ungated registers' 829.4 ps on the global route's parasitics; five
+   groups stay 18 to 88 ps late there (``u_fill.g_read[1]`` the latest),
+   each behind a buffer that also feeds a group less late than 15 ps
+   (runs/top_after_release.rst).
 #. Each bank's clock pin is then fed by a BUFx12 of its own, placed at the
    bank's write-data clock gate and driven from that gate's clock input
    (behind the gate's delay buffers, which it follows when they change), so
@@ -753,8 +769,9 @@ leaf wire has twice the resistance that the tree was built for.
 The tree is routed with the rest of the design, and hold misses that only
 the detailed routes show are repaired by the ECO stage on the routed
 database (flow/odn_top/eco.tcl): hold, slew and setup on the database's
-own extraction, then every net routed again along the incremental global
-route's guides, which keep the earlier global routes of the unchanged
+own extraction (slew again after hold, since a hold buffer loads the net
+that it is put on), then every net routed again along the incremental
+global route's guides, which keep the earlier global routes of the unchanged
 nets (on build e6 hold then moved by up to 28 ps from the repair's figure,
 run "top build e6 after the ECO stage").
 

@@ -358,3 +358,13 @@ overflow, DRC is the router's count.
      - 0
      - 128,510 (die)
      - top_after_release.rst
+   * - top: again from global routing with the tree builder's delay buffers taken out ahead of late gated branches and slew repaired after the ECO's hold repair, build e13 (commit 8360cc3, twelve threads)
+     - odn_top
+     - GDS, full sign-off with --record: SIGNOFF FAIL (clocks and record only on pending rows left from e12, both checks passing; slack and electrical open)
+     - -163.5
+     -
+     - +0.9
+     - 0
+     - 0
+     - 128,510 (die)
+     - top_after_release.rst

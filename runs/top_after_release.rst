@@ -271,3 +271,77 @@ tile's routed netlist in all eight places passed all eight banks (1,673 s
 of simulation), and the four-state reset simulation of the final netlists
 passed (``make fourstate-netlist``). The bad cases of these checks were not
 run on e12.
+
+Build e13: the tree builder's delay buffers, slew after the hold repair
+-----------------------------------------------------------------------
+
+Sign-off of e12 found one port register, ``u_fill.g_repeat[0].b_word[0]``
+(the last flop of scan chain 38, whose QN drives ``scan_out[38]``),
+69.0 ps from the port registers' mean arrival at SS. Its clock path, read
+with sign-off's SPEF and func.sdc in OpenSTA (a short script run by hand):
+the register's clock arrives at 818.1 ps, behind five BUFx12 delay buffers
+of the tree builder's own (``delaybuf_58`` to ``_62``, about 31 ps each)
+ahead of the gates of ``g_repeat[0]`` (A and B) and ``g_repeat[1]`` (A).
+The balancing step (flow/odn_top/balance.tcl) removes only its own delay
+buffers, and e12's global-route balancing listed these three groups 84 to
+94 ps late against the ungated registers' 829.4 ps with none of its own to
+take out (18 to 25 ps late on placement estimates).
+
+All four of e12's slew misses at SS lay on one net,
+``u_fill.g_row[0].word[104]`` (an INVx2 to loads over about 105 um), to
+which the ECO stage's hold repair had added ``hold27115``; the ECO log
+ends its repair with 13 pins over the flow's 280 ps limit, and no slew
+repair followed the hold repair.
+
+Fixes (commits aa76968 and 8360cc3): the global-route balancing first takes
+out tree-builder delay buffers ahead of late gated branches (one a round;
+every register behind the buffer in a gated group more than 15 ps late;
+no ungated register and no tile behind it; a dummy load of the tree
+builder's, which drives nothing, does not count), and the ECO stage
+repairs slew again after its hold repair.
+
+Build e13: a clone of commit 8360cc3 with e12's build folders, the top
+redone from global routing on 12 threads. The balancing took out
+``delaybuf_57``, ``_13``, ``_62``, ``_67`` and ``_61``; ``g_repeat[0]``'s B
+group went from 913.6 to 831.0 ps against the ungated 829.4 ps on the
+global route's parasitics, and five groups stayed 18 to 88 ps late
+(``u_fill.g_read[1]`` the latest), each behind a buffer that also feeds a
+group less late than 15 ps. Taking out ``delaybuf_57`` and ``_67`` moved
+bank 5's clock with its data gate. A first start with the dummy load
+counted as a register (``clkload2`` on ``clkbuf_leaf_4``) took out four
+buffers and was stopped in the repair after global routing.
+
+The ECO stage (figures on its own extraction and the flow SDC): before,
+setup -162.6 ps, hold -44.3 ps, 104 pins over 280 ps (e12: -125.4, -62.0,
+140); after its repair, -154.5 ps, +10.0 ps, 20 pins; after routing again,
+-159.7 ps, +0.6 ps, 42 pins (e12: -121.8, +4.3, 36). The second slew pass
+reported 11 slew violations and changed no cell: the nets that the repair
+changed are timed on placement estimates.
+
+Full sign-off (``signoff run signoff/odn_top.toml --record -j 10``, 31 min):
+SIGNOFF FAIL, 26 checks passed.
+
+- clocks passes: ``u_fill.g_repeat[0].b_word[0]`` is the farthest of the
+  598 port registers, 34.3 ps from the mean at SS (740.3 against
+  706.1 ps), 33.1 ps at TT and 31.0 ps at FF, against 44.45 ps; clock slew
+  23.6 ps at TT. It failed only because the pending row for it was still
+  listed; the row is removed.
+- record failed the same way: the run wrote its 14 figures to
+  runs/signoff.csv, which is committed, and the row is removed.
+- slack (pending): setup -163.5 ps at SS on 7 endpoints and -27.8 ps at
+  TT on one, in func and mbist, ``scan_in[14]`` to tile 3's
+  ``scan_in[2]`` the worst, and -6.0 ps at SS from tile 1's
+  ``scan_out[3]`` to ``scan_out[7]``; +49.1 ps at FF. The link from the
+  port to the tile pin took 369.6 ps here against 332.3 ps on e12's worst
+  link (``scan_in[15]`` to tile 3's ``scan_in[3]``); the reference
+  register of the input budget sat 5.0 ps later than e12's. Hold is met:
+  +0.6 ps at SS (bank 1's read data into ``u_fill.g_read[1]``), +9.4 ps at
+  TT, +0.9 ps at FF.
+- electrical (pending): 7 pins over 320 ps at SS, none at TT or FF; the
+  worst, ``place15894/A`` at 359.5 ps, is on ``u_fill.g_row[0].word[102]``,
+  to which the ECO's hold repair had added ``hold26384``.
+- Passed among others: lock, equiv, rtl, gatesim, bench, coverage,
+  mutants (the two survivors of odn_ahb as before), routing, drc, lvs,
+  ir (VDD 0.847%, VSS 0.859% against 1.6%), levels, goals. Figures: die
+  128,510 um2, cell area 5,424.6 um2, wire 551,747 um, power 139.71 mW
+  (the eight tiles counted with their own run's 11.74 mW each).
