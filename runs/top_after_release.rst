@@ -345,3 +345,25 @@ SIGNOFF FAIL, 26 checks passed.
   ir (VDD 0.847%, VSS 0.859% against 1.6%), levels, goals. Figures: die
   128,510 um2, cell area 5,424.6 um2, wire 551,747 um, power 139.71 mW
   (the eight tiles counted with their own run's 11.74 mW each).
+
+Own checks on e13 (make targets in the clone, bad cases included): scan
+shift through all 40 chains of the final netlist passed (1,072 s of
+simulation), and its broken-chain case was rejected (2 chains failed);
+memory BIST March B through the TAP on the final top
+netlist with the tile's routed netlist in all eight places passed all
+eight banks (1,588 s), and its stuck-cell case failed bank 5 alone; the
+four-state reset simulation of the final netlists passed 9 of 9. The
+measurements (``make -k NUM_CORES=2 top-measure``): utilization 75.08%,
+SLVT 0%, keep-out 0 cells and 0 shapes, clocks (core_clk skew 328.2 ps at
+SS and 206.9 ps at FF counting the tiles' registers) and IR (top VDD
+1.261%, VSS 1.305% at 1.25 times the workload's power; both levels added
+1.759% and 1.844%) passed; each of their bad cases was rejected
+(``make top-measure-bad``). Flat timing failed: at SS setup -181.5 ps
+(across the boundary, the scan input into tile 3) and hold -30.5 ps,
+across the boundary +18.4 ps; at FF setup +24.9 ps and hold -21.6 ps,
+across the boundary. That FF path was read: ``scan_in[7]`` into a scan
+flop of tile 1, whose input delay counts from a mean arrival of 350.3 ps
+in the flat design, where the tiles' registers are among those counted,
+while the capturing flop's clock arrives at 480.3 ps; sign-off, which
+times the top on the tile's Liberty view, puts the top's mean at
+392.9 ps at FF and meets hold there.

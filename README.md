@@ -91,8 +91,27 @@ SS on the far tiles' scan inputs (the 40% port budgets in func and mbist,
 signoff/pending), hold +4.3 ps at FF, 4 pins over the slew limit at SS,
 and one port register 69.0 ps from the mean clock arrival (limit
 44.45 ps), a new miss; the top is not signed off. Repeaters on the scan
-links were tried (builds e11b and e11c) and are not in the flow. No
-`make signoff` from a clean checkout has been run on this flow.
+links were tried (builds e11b and e11c) and are not in the flow.
+
+Build e13 (the flow of commit 8360cc3, redone from global routing on
+e12's placement and tree, runs/top_after_release.rst) takes out the tree
+builder's own delay buffers ahead of late gated branches and repairs slew
+again after the ECO's hold repair. Its full sign-off, whose figures are
+in runs/signoff.csv: clocks pass (the farthest port register 34.3 ps from
+the mean arrival at SS), routing, drc and lvs clean, hold met at every
+corner (+0.6 ps at SS, +0.9 ps at FF), 7 pins over the slew limit at SS
+(worst 359.5 ps) and none at TT or FF, setup -163.5 ps at SS and -27.8 ps
+at TT on the far tiles' scan inputs and -6.0 ps on one scan output. The
+verdict was SIGNOFF FAIL: besides slack and electrical, which are open on
+signoff/pending, clocks and record failed only on pending rows left from
+e12 while their items passed; those rows are removed, and no sign-off run
+has been made since. The top is not signed off. The own checks on e13
+passed (scan shift 40 of 40, memory BIST 8 of 8 banks on the final
+netlist, four-state, utilization, SLVT, keep-out, clocks, IR 1.759% and
+1.844% for both levels) except flat timing across the hierarchy (SS setup
+-181.5 ps on the scan input into tile 3, hold -30.5 ps; FF hold -21.6 ps
+on a scan input into tile 1), and every bad case was rejected. No `make
+signoff` from a clean checkout has been run on this flow.
 
 IR maps of each rail at 1.25 times the workload's power, from release 1.0:
 runs/odn_tile_ir_VDD.png, runs/odn_tile_ir_VSS.png (the tile, red at 1.0%)
