@@ -66,11 +66,9 @@ proc odn_gate_loads {gate} {
   return $loads
 }
 
-proc odn_balance_gates {parasitics} {
-  set block [ord::get_db_block]
-  estimate_parasitics -$parasitics
-
-  # register clock pins of core_clk, grouped by their gate ("" for none)
+# register clock pins of core_clk, grouped by their gate's name ("" for
+# none)
+proc odn_register_groups {} {
   set groups [dict create]
   foreach pin [all_registers -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
@@ -86,6 +84,13 @@ proc odn_balance_gates {parasitics} {
   if {![dict exists $groups ""]} {
     error "balance: no ungated register of core_clk found"
   }
+  return $groups
+}
+
+proc odn_balance_gates {parasitics} {
+  set block [ord::get_db_block]
+  estimate_parasitics -$parasitics
+  set groups [odn_register_groups]
   set target [odn_mean_arrival [dict get $groups ""]]
   puts [format "balance: %d ungated registers of core_clk, mean arrival %.1f ps on %s parasitics" \
     [llength [dict get $groups ""]] $target $parasitics]

@@ -64,20 +64,7 @@ proc odn_behind {net gates} {
 proc odn_remove_late_delay {} {
   set block [ord::get_db_block]
   estimate_parasitics -global_routing
-  set groups [dict create]
-  foreach pin [all_registers -clock_pins] {
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
-      continue
-    }
-    set gate [odn_clock_gate $iterm]
-    if {$gate ne "NULL"} {
-      dict lappend groups [expr {$gate eq "" ? "" : [$gate getName]}] $pin
-    }
-  }
-  if {![dict exists $groups ""]} {
-    error "balance: no ungated register of core_clk found"
-  }
+  set groups [odn_register_groups]
   set gates [dict remove $groups ""]
   set step 30.0
   set removed 0
