@@ -368,3 +368,13 @@ overflow, DRC is the router's count.
      - 0
      - 128,510 (die)
      - top_after_release.rst
+   * - top trial: e13 with the ECO's second slew pass 20% below the flow's limit, build e14 (eight threads; not kept)
+     - odn_top
+     - GDS, sign-off of electrical, slack and clocks only: 24 slew pins at SS, hold -4.2 ps at SS
+     - -186.9
+     -
+     - -2.9
+     - 0
+     - 0
+     - 128,510 (die)
+     - top_after_release.rst

@@ -367,3 +367,26 @@ in the flat design, where the tiles' registers are among those counted,
 while the capturing flop's clock arrives at 480.3 ps; sign-off, which
 times the top on the tile's Liberty view, puts the top's mean at
 392.9 ps at FF and meets hold there.
+
+Trial e14: slew repaired 20% below the limit after the ECO's hold repair
+------------------------------------------------------------------------
+
+e13's second slew pass changed no cell, so trial e14 (a clone of commit
+8360cc3 with e13's build folders, the ECO and final stages redone on eight
+threads) gave that pass ``-slew_margin 20`` (224 ps against the flow's
+280 ps). The pass found 249 violations and inserted 231 buffers in 220 nets
+(37 cells resized); the repair ended at setup -146.6 ps, hold -1.2 ps and 2
+slew violations on placement estimates, and after routing again its own
+extraction gave setup -182.5 ps, hold -4.2 ps and 67 pins over 280 ps
+(e13: -159.7 ps, +0.6 ps, 42). Sign-off (``--only electrical,slack,clocks``,
+its own output folder): 24 pins over 320 ps at SS (worst 419.8 ps at
+``place15828/A``) and 2 at TT, setup -186.9 ps at SS, hold -4.2 ps at SS
+(bank 1's read data into ``u_fill.g_read[1]``) and -2.9 ps at FF. Every
+figure is worse than e13's: the more the repair changes before routing
+again, the more the new routes depart from the nets' estimates. The margin
+is not in the flow; the ECO stage stays as in commit 8360cc3.
+
+The slack pending row covered every slack item (``odn_top:slack:*``), so a
+hold miss such as e14's would have been shown as open instead of failing.
+It is split into rows for setup and for output setup alone; ``signoff run
+--only slack`` on e13 with the split rows gave OPEN, both rows matched.
