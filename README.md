@@ -111,7 +111,9 @@ netlist, four-state, utilization, SLVT, keep-out, clocks, IR 1.759% and
 1.844% for both levels) except flat timing across the hierarchy (SS setup
 -181.5 ps on the scan input into tile 3, hold -30.5 ps; FF hold -21.6 ps
 on a scan input into tile 1), and every bad case was rejected. No `make
-signoff` from a clean checkout has been run on this flow.
+signoff` from a clean checkout has been run on this flow. Trial e14, the
+ECO's second slew pass at 20% below the flow's limit, made slew, setup and
+hold worse (24 slew pins at SS, hold -4.2 ps) and is not in the flow.
 
 IR maps of each rail at 1.25 times the workload's power, from release 1.0:
 runs/odn_tile_ir_VDD.png, runs/odn_tile_ir_VSS.png (the tile, red at 1.0%)
