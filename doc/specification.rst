@@ -775,6 +775,12 @@ global route's guides, which keep the earlier global routes of the unchanged
 nets (on build e6 hold then moved by up to 28 ps from the repair's figure,
 run "top build e6 after the ECO stage").
 
+The new routes leave pins over the slew limit that no repair saw, because
+the ECO stage times the nets that it changes on placement estimates. A
+second stage (flow/odn_top/eco_slew.tcl) therefore extracts the ECO's
+routes, repairs slew alone on them, and routes every net again only if a
+cell changed.
+
 .. list-table::
    :header-rows: 1
    :widths: 44 20 36

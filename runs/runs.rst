@@ -378,3 +378,23 @@ overflow, DRC is the router's count.
      - 0
      - 128,510 (die)
      - top_after_release.rst
+   * - top: e13's ECO result with slew repaired again on its routes and routed again (new stage eco_slew), build e15 (twelve threads)
+     - odn_top
+     - GDS, full sign-off with --record: SIGNOFF OPEN (slack and electrical, both on pending rows; 27 checks passed)
+     - -165.9
+     -
+     - +1.2
+     - 0
+     - 0
+     - 128,514 (die)
+     - top_after_release.rst
+   * - top trial: e15 with the slew stage run a second time, build e15b (seven threads; not kept)
+     - odn_top
+     - GDS, sign-off of electrical, slack and clocks only: slew met at every corner, hold -0.5 ps at SS
+     - -163.1
+     -
+     - +1.1
+     - 0
+     - 0
+     - 128,514 (die)
+     - top_after_release.rst

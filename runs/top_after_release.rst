@@ -390,3 +390,105 @@ The slack pending row covered every slack item (``odn_top:slack:*``), so a
 hold miss such as e14's would have been shown as open instead of failing.
 It is split into rows for setup and for output setup alone; ``signoff run
 --only slack`` on e13 with the split rows gave OPEN, both rows matched.
+
+Build e15: slew repaired again on the ECO stage's routes
+--------------------------------------------------------
+
+The ECO stage times the nets that it changes on placement estimates and
+then routes every net again. A probe session on e13's ECO result, with
+that result's own extraction, listed 42 pins over the flow's 280 ps;
+``repair_design`` on it inserted 8 buffers and resized one cell, which
+cleared all seven of sign-off's slew misses (the two nets
+``u_fill.g_row[0].word[102]``, driven by an INVx2 across 104 um to a
+BUFx5, a hold buffer and a flop, and ``_06107_``, a scan flop's QN).
+The 18 pins left over 280 ps are scan outputs, a clock leaf input and
+nets that the repair could not improve; none was over 320 ps.
+
+The flow gets a new stage after the ECO (flow/odn_top/eco_slew.tcl). It
+reads the ECO's routed database, extracts it, repairs slew alone, and
+routes every net again only if a cell changed; the extraction and the
+routing steps are shared with the ECO stage (flow/odn_top/eco_steps.tcl).
+Its first trial stopped with EST-0104 (inconsistent parasitics state),
+because the fill cells, which the ECO stage had joined to the supplies,
+were taken out after the parasitics were chosen; they are now taken out
+before.
+
+Build e15 (a clone with e13's build folders and stamps written for the
+new stage, so that only it and the final stage ran, on twelve threads):
+the repair changed 9 cells, the router reached 0 violations in 23 passes
+(38 minutes), and the stage took 70 minutes in all. The stage's own
+figures on its new extraction were setup -162.0 ps, hold +1.2 ps and 26
+pins over 280 ps. The ECO stage itself was not run again; e15 uses e13's
+ECO result, made by the ECO script before its extraction and routing
+steps moved into shared procedures (the same commands; the extraction
+procedure gave the stage's figures again on e15's database).
+
+Sign-off, full run with ``--record``: ``SIGNOFF OPEN odn_top (not signed
+off): 27 passed; open: slack, electrical``, both open only on their
+pending rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - e13
+     - e15
+   * - slew pins over 320 ps, SS / TT / FF
+     - 7 / 0 / 0
+     - 2 / 2 / 0
+   * - worst slew
+     - 359.5 ps (``place15894/A``)
+     - 345.7 ps (``g_bank[3].u_bank.data[77]$_DFF_P_/D``)
+   * - setup, func, SS / TT / FF
+     - -163.5 / -27.8 / +49.1 ps
+     - -165.9 / -29.8 / +48.0 ps
+   * - output setup, func, SS
+     - -6.0 ps
+     - -4.0 ps
+   * - hold, SS / TT / FF
+     - +0.6 / +9.4 / +0.9 ps
+     - +2.1 / +10.2 / +1.2 ps
+   * - port register skew, core_clk, SS
+     - 34.3 ps
+     - 33.9 ps
+   * - IR drop, VDD / VSS (sign-off's)
+     - 0.847 / 0.859%
+     - 0.850 / 0.863%
+   * - cell area, wire, power
+     - 5,424.6 um2, 551,747 um, 139.71 mW
+     - 5,425.9 um2, 551,431 um, 139.71 mW
+
+The two new misses sit on one net, ``net15468``: a BUFx5 at x = 270 um
+drives four bank write-data registers (banks 2, 3, 6 and 7) up to x =
+405 um through 40.9 fF of wire, 113.8 ps of it between the driver's pin
+and the far loads. The extraction of e13's first route gave this net
+37.4 fF and no miss; the second full route changed it, so the stage fixes
+the misses that it sees and the new routes leave others elsewhere.
+
+runs/odn_top_routed.png is now e15's routed top (``make top-images``).
+
+Own checks on e15: the four-state reset simulation of the final netlists
+passed; utilization 75.08%, SLVT 0%, keep-out and IR (top VDD 1.266%, VSS
+1.310% at 1.25 times the workload's power; both levels 1.764% and
+1.849%) passed; flat timing failed as on e13 (SS setup -180.6 ps, hold
+-28.5 ps; FF hold -24.0 ps).
+
+Trial e15b: the slew stage run a second time
+--------------------------------------------
+
+The stage was run again on e15's result (seven threads, outside the
+stamps). The repair changed 4 cells; after routing again its own figures
+were setup -161.7 ps, hold -0.5 ps and 19 pins over 280 ps, none over
+320 ps but a scan output. Sign-off (``--only electrical,slack,clocks``,
+its own output folder): slew met at every corner (worst 318.6 ps at SS,
+a clock leaf buffer's input), clocks pass, setup as before (pending), and
+hold -0.5 ps at SS in all three modes, on bank 1's read data into
+``u_fill.g_read[1].word[120]``, a failure that no pending row covers.
+That path was sign-off's worst hold path at SS in e13 (+0.6 ps) and e15
+(+2.1 ps) too. On the flow's own figures the worst hold was +10.0 ps after
+the ECO's repair and +0.6 ps after it routed again (e13); the slew
+stage's routes moved it to +1.2 ps (e15) and -0.5 ps (e15b). Every full
+route moves the bank's clock and the read registers' gated clock, and the
+ECO's 10 ps margin does not hold across it on this path. A second pass is
+not in the flow: it trades the slew misses for a hold miss and adds 70
+minutes to the top's build.

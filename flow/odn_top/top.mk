@@ -23,7 +23,7 @@ top_report = for mode in $(TOP_MODES); do for corner in $(TOP_CORNERS); do \
     CORNERS=$$corner ODN_CHECK_STAGE=$(1) ODN_CHECK_DB=$(2) ODN_CHECK_MODE=$$mode || exit 1; \
   done; done
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-images top-check-test top-ci-early top-clean
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-eco-slew top-final top-images top-check-test top-ci-early top-clean
 
 $(TOP)/synth.hash: FORCE
 	@scripts/stamp.sh $@ "$(TOP_SETTINGS)" $(TOP_CONFIG) \
@@ -116,13 +116,24 @@ $(TOP)/route.done: $(TOP)/route.hash
 # 30% of its first pass).
 TOP_ECO_SETTINGS =
 $(TOP)/eco.hash: $(TOP)/route.done FORCE
-	@scripts/stamp.sh $@ "$$(cat $<) $(TOP_ECO_SETTINGS)" $(TOP_FLOW) flow/odn_top/eco.tcl
+	@scripts/stamp.sh $@ "$$(cat $<) $(TOP_ECO_SETTINGS)" $(TOP_FLOW) flow/odn_top/eco.tcl flow/odn_top/eco_steps.tcl
 
 $(TOP)/eco.done: $(TOP)/eco.hash
 	$(TOP_ORFS) $(TOP_ECO_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/odn_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $(TOP)/results/5_route.odb $(TOP)/results/5_4_eco.odb
 	cp $(TOP)/eco.hash $@
 
-$(TOP)/final.hash: $(TOP)/eco.done FORCE
+# Slew repair on the ECO's routes, timed on their extraction, and the design
+# routed again if a cell changed (flow/odn_top/eco_slew.tcl); it writes
+# 5_route.odb again from 5_4_eco.odb.
+$(TOP)/eco_slew.hash: $(TOP)/eco.done FORCE
+	@scripts/stamp.sh $@ "$$(cat $<)" $(TOP_FLOW) flow/odn_top/eco_slew.tcl flow/odn_top/eco_steps.tcl
+
+$(TOP)/eco_slew.done: $(TOP)/eco_slew.hash
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/odn_top/eco_slew.tcl RUN_LOG_NAME_STEM=5_5_eco_slew
+	cp $(TOP)/eco_slew.hash $@
+
+$(TOP)/final.hash: $(TOP)/eco_slew.done FORCE
 	@scripts/stamp.sh $@ "$$(cat $<)" $(TOP_FLOW)
 
 $(TOP)/final.done: $(TOP)/final.hash
@@ -169,6 +180,7 @@ top-cts: $(TOP)/cts.done
 top-grt: $(TOP)/grt.done
 top-route: $(TOP)/route.done
 top-eco: $(TOP)/eco.done
+top-eco-slew: $(TOP)/eco_slew.done
 top-final: $(TOP)/final.done
 
 top-clean:

@@ -1,0 +1,41 @@
+# Slew repair on the ECO stage's routes, timed on their own extraction.
+# The ECO stage times the nets that it changes on placement estimates and
+# then routes every net again, so its routes leave pins over the slew
+# limit that no repair saw (7 at SS in build e13, worst 359.5 ps). Only
+# slew is repaired here, and the design is routed again only if a cell
+# changed (runs/top_after_release.rst).
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/5_4_eco.odb
+# The ECO stage joined its fill cells to the supplies. Taking them out
+# after the parasitics are chosen marks the supply nets as changed, and
+# repair then stops with EST-0104 (inconsistent parasitics state).
+remove_fillers
+source $::env(LAYER_PARASITICS_FILE)
+source $::env(ODN_ROOT)/flow/odn_top/grt.tcl
+source $::env(ODN_ROOT)/flow/odn_top/eco_steps.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+set parasitics $::env(RESULTS_DIR)/5_5_eco_slew.spef
+odn::eco_parasitics $parasitics
+
+odn::eco_figures "eco slew before"
+report_check_types -max_slew -violators -format end
+
+set before [odn::eco_snapshot]
+global_route -start_incremental
+repair_design
+odn::eco_figures "eco slew repaired, before legalisation"
+
+set changed [odn::eco_legalise $before]
+if {[llength $changed]} {
+  odn::eco_reroute $parasitics
+} else {
+  # nothing to route again: the ECO stage's database as it is
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  write_db $::env(RESULTS_DIR)/5_route.odb
+}
+odn::eco_figures "eco slew after"
+report_check_types -max_slew -violators -format end
+odn::report_cells

@@ -82,38 +82,32 @@ commit of each run is given in its record.
 | four-state reset simulation, final netlists | no unknown control output | tile 5 of 5, top 9 of 9 with `tck` running and stopped; the bad case rejected | `make fourstate-netlist` |
 | DRC, LVS, routing rules | no class beyond a stock block's, clean, clean | tile: all pass; top in release 1.0: drc 26,676 breaks beyond the stock classes, lvs 7 shapes missing and 1 short, routing 32,210 breaks (patch shapes dropped by the ECO stage, operand pins on supply stubs); top in build e12 after the fixes: all three clean | sign-off's drc, lvs, routing |
 
-After release 1.0 the top was built again (build e12, the flow of commit
-f434991, runs/top_after_release.rst): the ECO stage keeps the router's
-patch shapes and times the nets it changes on placement estimates, and
-the operand pins that fell on the edge rail's supply shapes move to free
-tracks. Its sign-off found routing, drc and lvs clean, setup -126.3 ps at
-SS on the far tiles' scan inputs (the 40% port budgets in func and mbist,
-signoff/pending), hold +4.3 ps at FF, 4 pins over the slew limit at SS,
-and one port register 69.0 ps from the mean clock arrival (limit
-44.45 ps), a new miss; the top is not signed off. Repeaters on the scan
-links were tried (builds e11b and e11c) and are not in the flow.
+After release 1.0 the top was built again in scratch copies of the
+working tree (runs/top_after_release.rst). The latest, build e15, is build
+e13's database up to the ECO stage followed by the slew stage
+(flow/odn_top/eco_slew.tcl), which repairs slew on the extraction of the
+ECO's routes and routes again. Its placement and tree come from the flow
+of commit f434991 (build e12) and its global routing onward from that of
+commit 8360cc3 (build e13). Its full sign-off with `--record`, whose
+figures are in runs/signoff.csv, ended **SIGNOFF OPEN** (27 checks passed)
+with only two checks open, each on its pending row:
 
-Build e13 (the flow of commit 8360cc3, redone from global routing on
-e12's placement and tree, runs/top_after_release.rst) takes out the tree
-builder's own delay buffers ahead of late gated branches and repairs slew
-again after the ECO's hold repair. Its full sign-off, whose figures are
-in runs/signoff.csv: clocks pass (the farthest port register 34.3 ps from
-the mean arrival at SS), routing, drc and lvs clean, hold met at every
-corner (+0.6 ps at SS, +0.9 ps at FF), 7 pins over the slew limit at SS
-(worst 359.5 ps) and none at TT or FF, setup -163.5 ps at SS and -27.8 ps
-at TT on the far tiles' scan inputs and -6.0 ps on one scan output. The
-verdict was SIGNOFF FAIL: besides slack and electrical, which are open on
-signoff/pending, clocks and record failed only on pending rows left from
-e12 while their items passed; those rows are removed, and no sign-off run
-has been made since. The top is not signed off. The own checks on e13
-passed (scan shift 40 of 40, memory BIST 8 of 8 banks on the final
-netlist, four-state, utilization, SLVT, keep-out, clocks, IR 1.759% and
-1.844% for both levels) except flat timing across the hierarchy (SS setup
--181.5 ps on the scan input into tile 3, hold -30.5 ps; FF hold -21.6 ps
-on a scan input into tile 1), and every bad case was rejected. No `make
-signoff` from a clean checkout has been run on this flow. Trial e14, the
-ECO's second slew pass at 20% below the flow's limit, made slew, setup and
-hold worse (24 slew pins at SS, hold -4.2 ps) and is not in the flow.
+- slack: setup -165.9 ps at SS and -29.8 ps at TT on the far tiles' scan
+  inputs in func and mbist, and -4.0 ps on one scan output; hold is met at
+  every corner (+2.1 ps at SS, +1.2 ps at FF).
+- electrical: 2 pins over the 320 ps slew limit at SS and 2 at TT, on one
+  bank write-data net (worst 345.7 ps); build e13 had 7 at SS.
+
+Routing, drc, lvs, clocks (the farthest port register 33.9 ps from the
+mean arrival, against 44.45 ps) and IR pass there. A second run of the
+slew stage (trial e15b) met the slew limit at every corner but left hold
+at -0.5 ps at SS and is not in the flow. Flat timing across the
+hierarchy fails on e15 (SS setup -180.6 ps on the scan input into tile 3,
+hold -28.5 ps; FF hold -24.0 ps), on port paths whose flat reference is
+the mean arrival with the tiles' registers counted. No `make signoff`
+from a clean checkout has been run on the present flow: release 1.0's
+took 6 h 37 min, and the slew stage adds about 70 minutes at twelve
+threads.
 
 IR maps of each rail at 1.25 times the workload's power, from release 1.0:
 runs/odn_tile_ir_VDD.png, runs/odn_tile_ir_VSS.png (the tile, red at 1.0%)
@@ -153,7 +147,7 @@ tool. Only `SIGNOFF PASS` from `signoff` counts as signed off.
 | `make fourstate` | four-state reset simulation of both levels in Icarus |
 | `make tile-route`, `make tile-final`, `make tile-views`, `make tile-images` | the tile's clock tree and routing, GDS, its views for the top (one Liberty file a corner, each in a session of its own) and the layout pictures |
 | `make tile-eco` | slew and timing repair on the routed tile; not in the chain, because its detailed route did not finish (runs/tile_eco.rst) |
-| `make top-cts`, `make top-grt`, `make top-route`, `make top-eco`, `make top-final`, `make top-images` | the top's clock tree, global and detailed routing, the repair on the routed database (hold, slew and setup on its own extraction, then every net routed again along the global route's guides), GDS with the tile's layout, and its pictures; `make top-check-test` shows the scan checks reject a bad stitching |
+| `make top-cts`, `make top-grt`, `make top-route`, `make top-eco`, `make top-eco-slew`, `make top-final`, `make top-images` | the top's clock tree, global and detailed routing, the repair on the routed database (hold, slew and setup on its own extraction, then every net routed again along the global route's guides), slew repaired again on the extraction of those routes, GDS with the tile's layout, and its pictures; `make top-check-test` shows the scan checks reject a bad stitching |
 | `make tile-measure`, `make top-measure` and their `-bad` targets | own measurements: utilization, SLVT share, keep-out, clock insertion delay and skew, IR maps at 1.25 times the workload's power; at the top also flat timing across the hierarchy |
 | `make fourstate-netlist` | the four-state reset simulation on the final netlists |
 | `make signoff` | every level to GDS, `signoff run` on each, then every own check, the tile's beside the top's build; writes a table of steps, times and verdicts to build/signoff_summary.rst. `TILE_NUM_CORES` sets the tile's threads alone (its layout repeats only on the same count). Release 1.0 (`NUM_CORES=12 TILE_NUM_CORES=7`): 6 h 37 min, runs/release_1_0.rst |
