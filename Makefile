@@ -31,8 +31,8 @@ check_stage = $(call orfs,$(1),$(2)) run \
 
 .PHONY: all ci
 all: tile-place
-ci: ci-bench tile-ci ci-early ci-fourstate
-	@echo "ci: 4 passed, 0 failed"
+ci: ci-bench tile-ci ci-early ci-fourstate mutant-proofs mutant-proofs-bad
+	@echo "ci: 6 passed, 0 failed"
 
 .PHONY: FORCE
 FORCE:
@@ -213,6 +213,7 @@ tile-clean:
 include flow/odn_top/top.mk
 include scripts/checks.mk
 include scripts/measure.mk
+include scripts/formal.mk
 include flow/handoff.mk
 
 # every level to GDS, the signoff command on each, and the project's own

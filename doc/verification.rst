@@ -93,17 +93,17 @@ on the RTL with the write and command port register stage gave (run
 
 At the top one further control mutant (``odn_seq``, ``low_pending`` stuck at
 0 in the logic of ``issue_high``) was proved equivalent and is not counted.
-Survivors, each with the reason that no test of the ports can catch it:
+Survivors, each with the reason that the bench does not catch it:
 
 * ``odn_stage``, ``written`` without the B write enables: an entry still
   moves from empty to filling on its first A word, before the pair can be
   complete, so the ports see no difference.
 * ``odn_tile_ctrl``, ``frame_last`` without ``active``: the frame counter is
   held at zero whenever no entry drains, so the term is redundant.
-* ``odn_ahb``, ``load_start`` without ``~bus_reset``, and the snapshot loaded
-  in every cycle: both guard the snapshot against a change while the core
-  copies it, which a zero-delay simulation of two asynchronous clocks does
-  not show; after either change the final core copy is the same.
+* ``odn_ahb``, ``load_start`` without ``~bus_reset`` (mutant 98), and
+  ``snapshot_a_transposed`` loaded in every cycle (mutant 100): both guard
+  the snapshot against a change while the core copies it, which the bench,
+  with its fixed clock periods, does not show.
 
 Two bench cases were added for these orders and timings, as checks of the
 specified behaviour: in the tile's ``order`` run each pair's four B words
@@ -112,15 +112,57 @@ every entry; in the top's ``ahb`` run ``hreset_n`` is pulsed for the minimum
 length 1 to 7 ``hclk`` cycles after a register write, while the load is held
 behind queued commands, and the registers must read back at their reset
 values. Neither fails with its mutant in, and all four mutants stay
-survivors. Miters of each mutant against the RTL were proved equivalent at
-the ports with SymbiYosys (``abc pdr``) under the specified reset minimums
-and, for the tile's staging, the credit rule; each miter was seen to fail
-against a variant that does differ. These proofs were run outside the
-repository and are not part of any make target. For the snapshot load
-enable only the one bit that the mutant touches was proved; the proof of the
-whole register did not end in 30 minutes. With ``hreset_n`` pulses of one
-``hclk`` cycle, below the minimum of 8, the solver found differences for
-both ``odn_ahb`` mutants.
+survivors. For the tile's two, miters against the RTL were proved
+equivalent at the ports with SymbiYosys (``abc pdr``) under the credit rule
+and the reset minimums; those proofs were run outside the repository.
+
+The two ``odn_ahb`` mutants have proofs of their own in the repository
+(``make mutant-proofs``, in CI). scripts/formal_mutants.py writes each
+mutant's copy of the RTL, and a miter (tests/cases/formal) runs it beside
+the RTL from the same arbitrary start state, with the edges of both clocks placed freely under
+these assumptions: ``hreset_n`` low for at least 8 ``hclk`` edges and the
+core reset for at least 16 ``core_clk`` edges each time, both asserted at
+power-up, ``scan_mode`` low, and 2 or 3 ``core_clk`` edges in every
+``hclk`` period (the nominal 889 ps and 2 ns). The AHB inputs and
+``cfg_idle`` are free. ``abc pdr`` with ``aigsmt z3`` proved, with the
+times of one ``make mutant-proofs`` run on two threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - proved
+     - time
+   * - 98
+     - every output equal in every cycle
+     - 272 s
+   * - 100
+     - the AHB outputs and ``cfg_hold`` equal in every cycle, the
+       configuration outputs equal whenever ``cfg_hold`` is low
+     - 81 s
+
+Mutant 100 is not equivalent at the module's ports: a register write that
+lands during a load handshake reaches ``cfg_a_transposed`` while
+``cfg_hold`` is high (task ``mutant_100_every_cycle``, a kept
+counterexample). Mutant 98 differs only when ``core_clk`` gives fewer than
+two edges in an ``hclk`` period, that is at a ``core_clk`` period above
+1.0 ns, which a stretched clock can reach; the bad case
+``mutant_98_bad`` lets ``core_clk`` stop and finds a difference in
+``cfg_schedule``. One-cycle ``hreset_n`` pulses (``mutant_100_bad``) make
+mutant 100 differ; mutant 98 stays equal under them at nominal clocks.
+``make mutant-proofs-bad`` fails unless each of the three bad cases ends
+with a counterexample. The synchronizers are modelled without
+metastability; only the free placement of the clock edges covers sampling
+on either side.
+
+The same probe found a weakness of the RTL itself: with ``core_clk``
+stopped for about 8 ``hclk`` cycles during a bus reset in the middle of a
+load, the core copy can end with ``cfg_hold`` low and a stale
+``cfg_a_transposed``. The specification requires ``core_clk`` to run while
+its own reset is asserted, but says nothing about ``core_clk`` during a
+bus reset alone. A bench case with ``core_clk`` stretched above 1.0 ns
+during a bus reset in the middle of a load is the test that these proofs
+point to for mutant 98; it is not written yet.
 
 The sign-off command's own proof of the ``frame_last`` mutant depends on the
 machine's load: run at ``-j 2`` it proved the mutant equivalent in 18 s and

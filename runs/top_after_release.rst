@@ -467,11 +467,17 @@ the misses that it sees and the new routes leave others elsewhere.
 
 runs/odn_top_routed.png is now e15's routed top (``make top-images``).
 
-Own checks on e15: the four-state reset simulation of the final netlists
-passed; utilization 75.08%, SLVT 0%, keep-out and IR (top VDD 1.266%, VSS
+Own checks on e15, bad cases included: scan shift through all 40 chains
+of the final netlist passed (1,131 s of simulation), and the broken-chain
+case was rejected (2 chains failed); memory BIST March B through the TAP
+on the final top netlist with the tile's routed netlist in all eight
+places passed all eight banks (1,404 s), and the stuck-cell case failed
+bank 5 alone; the four-state reset simulation of the final netlists
+passed 9 of 9; utilization 75.08%, SLVT 0%, keep-out and IR (top VDD 1.266%, VSS
 1.310% at 1.25 times the workload's power; both levels 1.764% and
-1.849%) passed; flat timing failed as on e13 (SS setup -180.6 ps, hold
--28.5 ps; FF hold -24.0 ps).
+1.849%) passed, and each of the measurements' bad cases was rejected;
+flat timing failed as on e13 (SS setup -180.6 ps, hold -28.5 ps; FF hold
+-24.0 ps).
 
 Trial e15b: the slew stage run a second time
 --------------------------------------------

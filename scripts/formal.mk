@@ -1,0 +1,36 @@
+# mutant proofs of odn_ahb
+FORMAL = $(BUILD_DIR)/formal
+FORMAL_SBY = tests/cases/formal/odn_ahb_mutants.sby
+FORMAL_PROOFS = mutant_98 mutant_100
+FORMAL_BAD = mutant_98_bad mutant_100_bad mutant_100_every_cycle
+
+.PHONY: mutant-proofs mutant-proofs-bad
+
+# $(call formal,TASKS,VERDICT): each task must end in VERDICT, and a FAIL
+# counts only with a counterexample trace. A timeout, an error or an
+# unknown result never matches.
+formal = mkdir -p $(FORMAL); \
+  python3 scripts/formal_mutants.py --out $(FORMAL)/mutants > $(FORMAL)/mutants.log || { cat $(FORMAL)/mutants.log; exit 1; }; \
+  matched=0; missed=0; \
+  for task in $(1); do \
+    rm -rf $(FORMAL)/$$task; \
+    ODN_FORMAL_MUTANTS=$(FORMAL)/mutants sby -f -d $(FORMAL)/$$task $(FORMAL_SBY) $$task > $(FORMAL)/$$task.log 2>&1; \
+    grep -h 'summary: engine_0 \|summary:   failed\|DONE (' $(FORMAL)/$$task.log | sed 's/^SBY [0-9:]* //'; \
+    verdict=$$(cut -d ' ' -f 1 $(FORMAL)/$$task/status 2>/dev/null); \
+    seconds=$$(sed -n 's/.*Elapsed clock time .*(\([0-9]*\))$$/\1/p' $(FORMAL)/$$task.log); \
+    if [ "$$verdict" = $(2) ] && { [ $(2) = PASS ] || [ -f $(FORMAL)/$$task/engine_0/trace.vcd ]; }; then \
+      echo "$$task: $$verdict in $$seconds s"; matched=$$((matched + 1)); \
+    else \
+      echo "FAIL $$task: $${verdict:-ERROR} in $${seconds:-?} s, expected $(2)"; missed=$$((missed + 1)); \
+    fi; \
+  done
+
+mutant-proofs:
+	@$(call formal,$(FORMAL_PROOFS),PASS); \
+	echo "mutant proofs: $$matched passed, $$missed failed"; \
+	[ $$missed -eq 0 ]
+
+mutant-proofs-bad:
+	@$(call formal,$(FORMAL_BAD),FAIL); \
+	echo "mutant proofs bad: $$matched rejected, $$missed passed or undecided"; \
+	[ $$missed -eq 0 ]

@@ -99,7 +99,11 @@ with only two checks open, each on its pending row:
   bank write-data net (worst 345.7 ps); build e13 had 7 at SS.
 
 Routing, drc, lvs, clocks (the farthest port register 33.9 ps from the
-mean arrival, against 44.45 ps) and IR pass there. A second run of the
+mean arrival, against 44.45 ps) and IR pass there. The own checks on e15
+pass (scan shift 40 of 40, memory BIST 8 of 8 banks on the final netlist,
+four-state 9 of 9, utilization, SLVT, keep-out, clocks, IR 1.764% and
+1.849% for both levels) and every bad case is rejected; only flat timing
+fails. A second run of the
 slew stage (trial e15b) met the slew limit at every corner but left hold
 at -0.5 ps at SS and is not in the flow. Flat timing across the
 hierarchy fails on e15 (SS setup -180.6 ps on the scan input into tile 3,
@@ -142,7 +146,7 @@ tool. Only `SIGNOFF PASS` from `signoff` counts as signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench and mutants at both levels, the tile through global placement with its checks, early sign-off at both levels, the floorplan check and its bad case, the four-state reset simulation |
+| `make ci` | the test command: bench and mutants at both levels, the tile through global placement with its checks, early sign-off at both levels, the floorplan check and its bad case, the four-state reset simulation, and the proofs of the two surviving `odn_ahb` mutants with their bad cases |
 | `make tile-place`, `make top-place` | one level through global placement; every stage keeps a database and is redone only when its inputs' content changes |
 | `make fourstate` | four-state reset simulation of both levels in Icarus |
 | `make tile-route`, `make tile-final`, `make tile-views`, `make tile-images` | the tile's clock tree and routing, GDS, its views for the top (one Liberty file a corner, each in a session of its own) and the layout pictures |
