@@ -32,7 +32,8 @@ that run.
 - `odn_top`: **SIGNOFF FAIL** (24 checks passed; failed: routing, drc,
   lvs, electrical; open: slack, record). The top is not signed off.
 
-Open at the top, each in signoff/pending with its figure:
+Open at the top in release 1.0 (the later builds below fixed routing, drc,
+lvs and record):
 
 - routing and drc: 32,210 rule breaks in sign-off's routing check (22,319
   M2 minimum areas first) and 26,676 in its drc, because the ECO stage
