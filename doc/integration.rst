@@ -122,7 +122,17 @@ stopped. All three resets are asserted together at power-up.
 The lengths are derived in the Chaconne-ODN specification, Reset lengths,
 and the effect of each reset alone is given in the Chaconne-ODN interface
 manual, Resets. No port accepts a transfer on an edge at which the logic
-behind it is in reset. In ``scan_mode`` the reset synchronizers are bypassed
+behind it is in reset.
+
+``core_clk`` must give at least one edge in every two ``hclk`` periods
+(a period of at most 4 ns, stretching included) whenever ``hreset_n`` can
+be asserted. A bus reset in the middle of a configuration load withdraws
+the request, and a core that is slower than that can acknowledge the
+withdrawn request after the reset, which the bus side takes as the answer
+to its next request; the core copy then keeps the old configuration with
+``cfg_hold`` low. The proofs in the Chaconne-ODN verification notes,
+Configuration copy, hold the copy correct at up to 4 ns and fail with one more quiet
+``hclk`` period or a stopped ``core_clk``. In ``scan_mode`` the reset synchronizers are bypassed
 and the reset ports act directly.
 
 Inside the top each tile takes a registered copy of the synchronized core

@@ -155,14 +155,61 @@ with a counterexample. The synchronizers are modelled without
 metastability; only the free placement of the clock edges covers sampling
 on either side.
 
-The same probe found a weakness of the RTL itself: with ``core_clk``
-stopped for about 8 ``hclk`` cycles during a bus reset in the middle of a
-load, the core copy can end with ``cfg_hold`` low and a stale
-``cfg_a_transposed``. The specification requires ``core_clk`` to run while
-its own reset is asserted, but says nothing about ``core_clk`` during a
-bus reset alone. A bench case with ``core_clk`` stretched above 1.0 ns
+The same probe found a weakness of the RTL itself, which the next
+section bounds. A bench case with ``core_clk`` stretched above 1.0 ns
 during a bus reset in the middle of a load is the test that these proofs
 point to for mutant 98; it is not written yet.
+
+Configuration copy
+------------------
+
+``make copy-proofs`` (in CI; the times below are from one run on two
+threads) proves on the RTL of ``odn_ahb`` alone that
+whenever ``cfg_hold`` is low, and no write or bus reset is still on its
+way to the core (``busy`` and its two synchronizer stages low), every
+configuration output equals its register. The interface manual allows the
+old copy until then, since commands accepted before a load use the old
+values. The assumptions are those of the mutant proofs, with the number
+of ``core_clk`` edges in an ``hclk`` period set per task. The four control
+fields and bit 0 of every byte of both bases are compared; the full
+64-bit compare did not end in 900 s. Every base bit has the load enables
+of the control fields and the byte lanes differ only in their address
+decode, so one bit per byte stands for the rest by that argument, not by
+the solver.
+
+.. list-table::
+   :header-rows: 1
+
+   * - task
+     - ``core_clk`` edges per ``hclk`` period
+     - result
+   * - ``nominal_lanes``
+     - 2 or 3
+     - proved (237 s)
+   * - ``stretched_lanes``
+     - 1 to 3
+     - proved (221 s)
+   * - ``slower_lanes``
+     - 0 to 3, never two empty periods in a row
+     - proved (223 s)
+   * - ``stopped_control`` (bad case)
+     - 0 to 3, stops allowed
+     - counterexample (10 s)
+   * - ``nominal_every_write`` (bad case, writes in flight not excused)
+     - 2 or 3
+     - counterexample (57 s)
+
+The stopped case fails by a bus reset in the middle of a load: the
+withdrawn request is still held in the core's synchronizer when the reset
+ends, the core loads the old snapshot on it and acknowledges, and the bus
+side takes that acknowledge as the answer to the request that it raises
+right after the reset; ``cfg_hold`` then falls with the old configuration.
+With two empty ``hclk`` periods in a row allowed, a run outside the
+repository failed by a similar sequence, so the copy is correct up to a 4 ns ``core_clk`` period with no margin
+beyond it. The Chaconne-ODN integration notes, Resets, state that limit
+for the chip. The excuse for writes in flight reads ``busy`` inside the
+design, so a fault that held ``busy`` high for good would make the
+property hold vacuously; no cover or liveness check was run.
 
 The sign-off command's own proof of the ``frame_last`` mutant depends on the
 machine's load: run at ``-j 2`` it proved the mutant equivalent in 18 s and

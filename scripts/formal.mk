@@ -4,9 +4,14 @@ FORMAL_SBY = tests/cases/formal/odn_ahb_mutants.sby
 FORMAL_PROOFS = mutant_98 mutant_100
 FORMAL_BAD = mutant_98_bad mutant_100_bad mutant_100_every_cycle
 
-.PHONY: mutant-proofs mutant-proofs-bad
+# configuration copy of odn_ahb against its registers, by core_clk speed
+COPY_SBY = tests/cases/formal/odn_ahb_copy.sby
+COPY_PROOFS = nominal_lanes stretched_lanes slower_lanes
+COPY_BAD = stopped_control nominal_every_write
 
-# $(call formal,TASKS,VERDICT): each task must end in VERDICT, and a FAIL
+.PHONY: mutant-proofs mutant-proofs-bad copy-proofs copy-proofs-bad
+
+# $(call formal,TASKS,VERDICT,SBY): each task must end in VERDICT, and a FAIL
 # counts only with a counterexample trace. A timeout, an error or an
 # unknown result never matches.
 formal = mkdir -p $(FORMAL); \
@@ -14,7 +19,7 @@ formal = mkdir -p $(FORMAL); \
   matched=0; missed=0; \
   for task in $(1); do \
     rm -rf $(FORMAL)/$$task; \
-    ODN_FORMAL_MUTANTS=$(FORMAL)/mutants sby -f -d $(FORMAL)/$$task $(FORMAL_SBY) $$task > $(FORMAL)/$$task.log 2>&1; \
+    ODN_FORMAL_MUTANTS=$(FORMAL)/mutants sby -f -d $(FORMAL)/$$task $(3) $$task > $(FORMAL)/$$task.log 2>&1; \
     grep -h 'summary: engine_0 \|summary:   failed\|DONE (' $(FORMAL)/$$task.log | sed 's/^SBY [0-9:]* //'; \
     verdict=$$(cut -d ' ' -f 1 $(FORMAL)/$$task/status 2>/dev/null); \
     seconds=$$(sed -n 's/.*Elapsed clock time .*(\([0-9]*\))$$/\1/p' $(FORMAL)/$$task.log); \
@@ -26,11 +31,21 @@ formal = mkdir -p $(FORMAL); \
   done
 
 mutant-proofs:
-	@$(call formal,$(FORMAL_PROOFS),PASS); \
+	@$(call formal,$(FORMAL_PROOFS),PASS,$(FORMAL_SBY)); \
 	echo "mutant proofs: $$matched passed, $$missed failed"; \
 	[ $$missed -eq 0 ]
 
 mutant-proofs-bad:
-	@$(call formal,$(FORMAL_BAD),FAIL); \
+	@$(call formal,$(FORMAL_BAD),FAIL,$(FORMAL_SBY)); \
 	echo "mutant proofs bad: $$matched rejected, $$missed passed or undecided"; \
+	[ $$missed -eq 0 ]
+
+copy-proofs:
+	@$(call formal,$(COPY_PROOFS),PASS,$(COPY_SBY)); \
+	echo "copy proofs: $$matched passed, $$missed failed"; \
+	[ $$missed -eq 0 ]
+
+copy-proofs-bad:
+	@$(call formal,$(COPY_BAD),FAIL,$(COPY_SBY)); \
+	echo "copy proofs bad: $$matched rejected, $$missed passed or undecided"; \
 	[ $$missed -eq 0 ]
