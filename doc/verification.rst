@@ -52,14 +52,18 @@ Top testbench
    * - ``mbist_traffic``
      - memory BIST asked for during the workload and with a command in
        flight, one queued and a write behind them; banks rewritten and
-       traffic resumed; ``trst_n`` and a core reset during a test
+       traffic resumed; ``trst_n`` and a core reset during a test; two
+       ``CTRL`` writes stepped through 16 ``hclk`` periods around the return
+       of the ports, with a beat and a command waiting on them and
+       ``core_clk`` at 2.5 ns
    * - ``resets`` (random start state)
      - each reset alone at its minimum length in mid-traffic with an access
        in the first cycle after it, a core reset in eight phases of a write
        and a command transfer, all resets together and in pairs
    * - ``crossing``
      - resets at their minimum length in each cycle of the configuration
-       handshake
+       handshake, and ``hreset_n`` 0 to 5 ``hclk`` periods after two
+       register writes with ``core_clk`` at 2.4 and 3.9 ns
 
 Tile testbench
 --------------
@@ -100,19 +104,53 @@ Survivors, each with the reason that the bench does not catch it:
   complete, so the ports see no difference.
 * ``odn_tile_ctrl``, ``frame_last`` without ``active``: the frame counter is
   held at zero whenever no entry drains, so the term is redundant.
-* ``odn_ahb``, ``load_start`` without ``~bus_reset`` (mutant 98), and
-  ``snapshot_a_transposed`` loaded in every cycle (mutant 100): both guard
-  the snapshot against a change while the core copies it, which the bench,
-  with its fixed clock periods, does not show.
+* ``odn_ahb``, ``load_start`` without ``~bus_reset`` (mutant 98): in a bus
+  reset the mutant takes a new snapshot from the registers, which the reset
+  has already cleared. Its core copy differs from the RTL's only when the
+  core copies the withdrawn request during the reset, and it then holds the
+  reset values where the RTL holds those of the withdrawn write. A command
+  accepted after ``hreset_n`` falls may use either, and the reload after
+  the reset gives both the reset values, so the ports show no difference
+  that the interface manual rules out. The mutant breaks only the rule that
+  the snapshot is held stable from request to acknowledge, which lies
+  inside ``odn_ahb``, and the bench reads the ports alone.
+* ``odn_ahb``, ``snapshot_a_transposed`` loaded in every cycle (mutant
+  100): with fixed clock periods a torn copy reaches the core only while
+  ``cfg_hold`` is high. The ``mbist_traffic`` run now catches it with a
+  stretched ``core_clk`` (Stretched core clock, below).
 
-Two bench cases were added for these orders and timings, as checks of the
-specified behaviour: in the tile's ``order`` run each pair's four B words
-arrive before its A words and the reverse, which puts B-only writes into
-every entry; in the top's ``ahb`` run ``hreset_n`` is pulsed for the minimum
-length 1 to 7 ``hclk`` cycles after a register write, while the load is held
-behind queued commands, and the registers must read back at their reset
-values. Neither fails with its mutant in, and all four mutants stay
-survivors. For the tile's two, miters against the RTL were proved
+With the stretched-clock cases in the bench, ``signoff run
+signoff/odn_top.toml --only bench,mutants -j 3`` on the RTL (run "top bench
+and mutants, stretched core clock cases") ended in SIGNOFF PARTIAL with
+both checks passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - time
+   * - bench
+     - 15 of 15 items, every run BENCH PASS
+     - 373 s
+   * - mutants, all modules
+     - 30 of 30
+     - 1,106 s, both draws
+   * - mutants, control logic
+     - 19 of 20, ``low_pending`` again proved equivalent and replaced
+     -
+
+Mutant 100 was caught by the ``mbist_traffic`` run, and mutant 98 is the one
+survivor at the top.
+
+Two bench cases were added earlier for these orders and timings, as checks
+of the specified behaviour: in the tile's ``order`` run each pair's four B
+words arrive before its A words and the reverse, which puts B-only writes
+into every entry; in the top's ``ahb`` run ``hreset_n`` is pulsed for the
+minimum length 1 to 7 ``hclk`` cycles after a register write, while the
+load is held behind queued commands, and the registers must read back at
+their reset values. Neither fails with its mutant in. For the tile's two
+mutants, miters against the RTL were proved
 equivalent at the ports with SymbiYosys (``abc pdr``) under the credit rule
 and the reset minimums; those proofs were run outside the repository.
 
@@ -156,9 +194,7 @@ metastability; only the free placement of the clock edges covers sampling
 on either side.
 
 The same probe found a weakness of the RTL itself, which the next
-section bounds. A bench case with ``core_clk`` stretched above 1.0 ns
-during a bus reset in the middle of a load is the test that these proofs
-point to for mutant 98; it is not written yet.
+section bounds.
 
 Configuration copy
 ------------------
@@ -215,6 +251,68 @@ The sign-off command's own proof of the ``frame_last`` mutant depends on the
 machine's load: run at ``-j 2`` it proved the mutant equivalent in 18 s and
 replaced it (19 of 20), and at ``-j 4`` it ran out of time and the mutant
 survived.
+
+Stretched core clock
+--------------------
+
+Two cases of the top bench run ``core_clk`` slower than one edge in an
+``hclk`` period, within the 4 ns that the Chaconne-ODN integration notes,
+Resets, allow while ``hreset_n`` can be asserted. In ``crossing``, a
+``CTRL`` and a ``B_BASE`` write are followed 0 to 5 ``hclk`` periods later
+by ``hreset_n`` at its minimum length, at 2.4 and 3.9 ns. ``STATUS.PENDING``
+must then clear, the registers must read back at their reset values, and
+two commands must use them. In ``mbist_traffic``, at 2.5 ns, a beat and a
+command wait on the ports while memory BIST holds them. ``ENABLE`` is
+cleared while ``CTRL`` is written twice back to back (schedule 1, then
+schedule 2 with ``A_TRANSPOSED``), one ``hclk`` period later in each of 16
+steps. The beat and the command are taken on the reopening edge, beat
+first, and the command's operands must match one configuration that the
+registers held.
+
+When no ``core_clk`` edge falls between the rise of ``busy`` and that of
+the request, which are one ``hclk`` period apart, the core copies the
+snapshot on the edge at which ``cfg_hold`` rises. If memory BIST returns
+the ports one edge before that copy, ``cmd_ready`` is high in the cycle
+after it, and the waiting command is accepted with that copy in force.
+In the RTL that copy is the first write's, which the interface manual
+allows for a command accepted after the write. This is a weakness of the
+RTL at ``core_clk`` periods above 2 ns: the command is accepted while
+``STATUS.PENDING`` is still set for the second write, although the
+interface manual keeps ``cmd_ready`` low until the last load is complete.
+The bench accepts it, and the RTL was not changed. In mutant 100 the copy carries
+``A_TRANSPOSED`` of the second write with the schedule of the first
+(``CTRL`` = 0x05), which the registers never held. The mutant miter misses
+this, because it compares the configuration only while ``cfg_hold`` is
+low. Run outside the repository with 1 to 3 ``core_clk`` edges in an
+``hclk`` period, it still proved (87 s), and it did so with 0 to 3 edges
+and never two empty periods in a row (130 s). The mutant 98 miter with 1
+to 3 edges did not end within 1,500 s.
+
+Each case was run in a Verilator build of the bench with the RTL and with
+each mutant's copy of ``odn_ahb`` from scripts/formal_mutants.py:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - mutant 98
+     - mutant 100
+   * - ``crossing``
+     - passed
+     - passed
+     - passed
+   * - ``mbist_traffic``
+     - passed
+     - passed
+     - failed in 2 of 16 steps, operands of ``CTRL`` = 0x05
+
+The other eight runs of the bench pass with mutant 98 as well.
+
+In the ``crossing`` case the core copies the withdrawn request during the
+reset in several steps, as a probe of the copy showed in a build outside
+the repository, so the case reaches mutant 98's difference. That
+difference stays behind ``cfg_hold`` and ends with the reload.
 
 Coverage
 --------

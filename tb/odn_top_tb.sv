@@ -1437,6 +1437,51 @@ module odn_top_tb;
     wait_drained();
   endtask
 
+  // CTRL writes as memory BIST returns the ports, core_clk stretched
+  // A beat and a command wait on the ports, so both are taken on the reopening edge
+  // with the beat first. The beat holds the only words of the command that are known
+  // after the test, A word 1 of row 0 and B word 0 of tile 1.
+  task automatic config_at_reopening();
+    logic [63:0] captured;
+    transfer_t transfers [$];
+    response_t responses [$];
+    fragment_t a_fragment;
+    fragment_t b_fragment;
+    bit error;
+    real nominal;
+    nominal = period_ns;
+    period_ns = 2.5;
+    a_fragment = distinct_fragment(8'h40);
+    b_fragment = distinct_fragment(8'h80);
+    set_bases(1, 0, 0);
+    tap_instruction(IR_MBIST_CTRL);
+    transfers.push_back(single(1'b1, ADDR_CTRL, 32'h01));
+    transfers.push_back(single(1'b1, ADDR_CTRL, 32'h06));
+    for (int step = 0; step < 16; step++) begin
+      ahb_write(ADDR_CTRL, 32'h00, error);
+      wait_loaded(2000.0, "CTRL before memory BIST");
+      tap_data(MBIST_CTRL_BITS, 64'({3'd6, 1'b0, 1'b1}), captured);
+      while (wr_ready !== 1'b0 || cmd_ready !== 1'b0)
+        @(posedge core_clk);
+      memory.forget_all();
+      push_write({3'd1, 7'd2}, 2'b11, {a_fragment[128 +: 128], b_fragment[0 +: 128]}, 1'b0);
+      push_command(5, 1, 1'b0);
+
+      // the writes start one hclk period later in each step
+      fork
+        tap_data(MBIST_CTRL_BITS, 64'({3'd6, 1'b0, 1'b0}), captured);
+        begin
+          wait (tap_state == UPDATE_DR);
+          #(HCLK_PERIOD * step);
+          ahb_run(transfers, responses);
+        end
+      join
+      wait_loaded(2000.0, "CTRL written as the ports reopen");
+      wait_drained();
+    end
+    period_ns = nominal;
+  endtask
+
   task automatic test_mbist_traffic();
     logic [63:0] captured;
     int bank;
@@ -1508,6 +1553,8 @@ module odn_top_tb;
     fill_banks();
     run_traffic(16, 1'b1);
     wait_drained();
+
+    config_at_reopening();
   endtask
 
   // a write and a command held on the ports through a core reset
@@ -1619,6 +1666,7 @@ module odn_top_tb;
   task automatic test_crossing();
     bit error;
     logic [31:0] data;
+    real nominal;
     fill_banks();
     for (int step = 0; step < 90; step++) begin
       ahb_write((step % 2) ? ADDR_CTRL : ADDR_A_BASE + 12'(4 * (step % 8)),
@@ -1639,6 +1687,25 @@ module odn_top_tb;
       wait_drained();
       ahb_read(ADDR_CTRL, data, error);
       ahb_read(ADDR_A_BASE + 12'(4 * (step % 8)), data, error);
+    end
+
+    // bus reset in each step of a load with core_clk stretched
+    // 3.9 ns stays just under the longest core_clk period allowed while hreset_n can be asserted
+    nominal = period_ns;
+    for (int step = 0; step < 12; step++) begin
+      period_ns = (step % 2) ? 3.9 : 2.4;
+      wait_cycles(2);
+      ahb_write(ADDR_CTRL, 32'h1d, error);
+      ahb_write(ADDR_B_BASE + 12'(4 * (step % 8)), 32'h60 + 32'(step), error);
+      #(0.3 + HCLK_PERIOD * (step / 2));
+      pulse_hreset(HRESET_CYCLES);
+      wait_loaded(2000.0, "bus reset in a load with core_clk stretched");
+      ahb_read(ADDR_CTRL, data, error);
+      ahb_read(ADDR_B_BASE + 12'(4 * (step % 8)), data, error);
+      period_ns = nominal;
+      push_command($urandom_range(127, 0), $urandom_range(31, 0), 1'b1);
+      push_command($urandom_range(127, 0), $urandom_range(31, 0), 1'b1);
+      wait_drained();
     end
   endtask
 
