@@ -778,8 +778,13 @@ run "top build e6 after the ECO stage").
 The new routes leave pins over the slew limit that no repair saw, because
 the ECO stage times the nets that it changes on placement estimates. A
 second stage (flow/odn_top/eco_slew.tcl) therefore extracts the ECO's
-routes, repairs slew alone on them, and routes every net again only if a
-cell changed.
+routes, repairs slew on them, and routes every net again only if a cell
+changed. It runs twice, the second time on the first one's routes and
+with a hold margin of 5 ps, because each full route moves the worst hold
+path by a few ps (bank 1's read data into ``u_fill.g_read[1]``: +2.1 ps
+after the first run, -0.5 ps after a second one without a margin).
+Routing again only the changed cells' nets was tried and does not serve
+with this router (runs/top_after_release.rst).
 
 .. list-table::
    :header-rows: 1

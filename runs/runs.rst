@@ -398,3 +398,33 @@ overflow, DRC is the router's count.
      - 0
      - 128,514 (die)
      - top_after_release.rst
+   * - top trial: e15b's routes with hold repaired and only the changed nets routed again, e16t (twelve threads; not kept)
+     - odn_top
+     - detailed route ended at 133 router violations far from the changes, after DRT-1231 on an untouched pin; flow's figures only
+     - -161.9 (flow)
+     -
+     - +1.8 (flow)
+     -
+     - 133 (router)
+     - 128,514 (die)
+     - top_after_release.rst
+   * - top trial: slew stage routing only the changed cells' and their neighbours' nets (twelve threads; stopped)
+     - odn_top
+     - detailed route: segmentation fault with 3,044 nets; with 454 nets 548,368 violations at 30% of the first pass
+     -
+     -
+     -
+     -
+     -
+     - 128,514 (die)
+     - top_after_release.rst
+   * - top: e15 with the slew stage run a second time at a 5 ps hold margin (flow's second eco_slew run), build e16 (twelve threads)
+     - odn_top
+     - GDS, full sign-off with --record: slack open on its pending rows, electrical failed only on its stale pending row (passed with the row removed); 27 checks passed
+     - -167.5
+     -
+     - +1.5
+     - 0
+     - 0
+     - 128,514 (die)
+     - top_after_release.rst

@@ -498,3 +498,137 @@ route moves the bank's clock and the read registers' gated clock, and the
 ECO's 10 ps margin does not hold across it on this path. A second pass is
 not in the flow: it trades the slew misses for a hold miss and adds 70
 minutes to the top's build.
+
+Trials: routing only the changed nets again
+-------------------------------------------
+
+A full route after a small repair moves long nets and hold paths that the
+repair never touched, so two trials routed again only the nets of the
+changed cells, after global_route -end_incremental, on twelve threads.
+
+- e16t, on e15b's routes: hold repair at a 5 ps margin put in 5 buffers,
+  and the wires of their 10 nets were taken out. The detailed router
+  stopped 2 minutes in with ``[ERROR DRT-1231] Pin
+  u_fill.g_bus\[6\].word\[15\]$_DFF_P_/SE does not have access point``, a
+  pin whose net was not touched. With that net taken out too, a second
+  detailed_route ran 64 passes at 133 violations (metal spacing and shorts
+  between clock nets and the rails, far from every change) and ended there
+  after 1,736 s. The flow's figures after it were setup -161.9 ps, hold
+  +1.8 ps and the same 19 pins over 280 ps. drt::check_drc on the written
+  database, in a box around the first of those markers, found none. Not
+  run through sign-off and not kept.
+- e16 with the stage rewritten to take out the nets of the changed cells
+  and of every cell within 1 um of them, to avoid DRT-1231: 11 changed
+  cells gave 3,044 nets, among them a bank's nets and clock nets, and the
+  router reported unvisited pins on clock nets and stopped with a
+  segmentation fault. With blocks and the neighbours' clock nets left out,
+  454 nets were taken out, and the router counted 334,832 violations at
+  20% of its first pass and 548,368 at 30%, as when the ECO stage first
+  took out only its changed nets (506,310 at 30%). The run was stopped.
+
+This router routes around the old wires only for a handful of nets, so
+the stages keep routing every net again, and the slew stage runs twice
+instead, the second time with a 5 ps hold margin for the path that moved
+in e15b.
+
+Build e16: the slew stage twice, the second with a hold margin
+---------------------------------------------------------------
+
+The slew stage now runs twice (flow/odn_top/top.mk): the first run on the
+ECO's routes as before, the second on the first one's routes, with hold
+repaired at a 5 ps margin after the slew repair (``repair_timing -hold``;
+the first run's margin is 0). In e15's run of the stage the flow's worst
+hold after the slew repair was +0.6 ps, so the hold repair at a margin of
+0 would have changed nothing there, and e15's result stands for the first
+run; that was reasoned from the log, not run again.
+
+Build e16 is a copy of e15 in which the first run's stamp was written
+for the new settings, so only the second run and the final stage ran, on
+twelve threads. The second run found 15 slew violations and inserted 4
+buffers, and 7 hold endpoints under 5 ps, for which it inserted 5
+buffers; hold on the flow's figures went from +1.2 to +5.6 ps before
+routing and ended at +1.5 ps after it. The router reached 0 violations
+in 46 minutes, and the run took 49 minutes in all. As in e15, the ECO
+stage is e13's result.
+
+Sign-off, full run with ``--record``: ``SIGNOFF FAIL odn_top (not signed
+off): 27 passed; failed: electrical; open: slack``. Electrical failed only
+because nothing failed under its pending row any more; with that row
+removed, ``signoff run --only electrical,slack`` (its own output folder)
+gave electrical passed and slack open on the scan-link rows. Every other
+check passed, drc, lvs, routing, clocks, ir, equiv, gatesim, bench and
+mutants among them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - e15
+     - e16
+   * - pins over 320 ps slew, SS / TT
+     - 2 / 2
+     - 0 / 0 (worst 312.7 ps, a clock leaf buffer's input, at SS)
+   * - setup, func, SS / TT / FF
+     - -165.9 / -29.8 / +48.0 ps
+     - -167.5 / -31.5 / +46.1 ps
+   * - output setup, func, SS
+     - -4.0 ps
+     - -9.3 ps
+   * - hold, SS / TT / FF
+     - +2.1 / +10.2 / +1.2 ps
+     - +2.5 / +9.8 / +1.5 ps
+   * - port register skew, core_clk, SS
+     - 33.9 ps
+     - 34.9 ps
+   * - IR drop (sign-off's)
+     - 0.863%
+     - 0.864%
+   * - cell area, wire, power
+     - 5,425.9 um2, 551,431 um, 139.71 mW
+     - 5,427.1 um2, 551,348 um, 139.71 mW
+
+The worst hold path at SS is again bank 1's read data into
+``u_fill.g_read[1]`` (rd_out[113], +2.5 ps). The slack row's setup and
+output-setup figures on the scan links moved by 1.6 and 5.3 ps with the
+new routes; they stay on their pending rows. runs/signoff.csv now holds
+e16's top figures, and runs/odn_top_routed.png is e16's routed top.
+
+Own checks on e16, bad cases included: scan shift through all 40 chains
+passed (1,266 s); memory BIST March B through the TAP on the final top
+netlist passed all eight banks (1,672 s), and the stuck-cell case failed
+bank 5 alone; four-state 9 of 9; utilization 75.08%, SLVT 0%, keep-out,
+clocks and IR (top VDD 1.267%, VSS 1.312%; both levels 1.765% and 1.851%
+at 1.25 times the workload's power) passed, and every measurement's bad
+case was rejected. The scan-shift bad case was not run again on e16
+(e15's run rejected it).
+
+Flat timing, with the check now judging paths between registers and
+macros and reporting port paths apart (scripts/measure_flat.tcl):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (flat)
+     - e15
+     - e16
+   * - setup between registers, SS / FF
+     - -10.6 / +352.9 ps
+     - -6.5 / +353.9 ps
+   * - hold between registers, SS / FF
+     - +2.1 / +0.2 ps
+     - +2.5 / +0.2 ps
+   * - port inputs, setup / hold, SS
+     - -180.6 / -28.5 ps
+     - -183.7 / -29.7 ps
+   * - port inputs, hold, FF
+     - -24.0 ps
+     - -24.8 ps
+
+The setup miss between registers is ``tile_reset_n`` at the top into
+tile 0's reset register, across the tile's ``core_rst_n`` pin. Sign-off's
+timing of the same path on e15b's database, with the tile's Liberty view,
+gives +37.4 ps: the view's setup at that pin is 107.5 ps of credit, while
+the flat path spends 208 ps inside the tile (a BUFx2 hold buffer at the
+pin takes 109 ps with the top's 132 ps input slew) against a tile clock
+250 ps behind its pin. The view is about 48 ps optimistic on this pin at
+SS, which only flat timing shows.

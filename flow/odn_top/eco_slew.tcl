@@ -1,12 +1,12 @@
 # Slew repair on the ECO stage's routes, timed on their own extraction.
 # The ECO stage times the nets that it changes on placement estimates and
 # then routes every net again, so its routes leave pins over the slew
-# limit that no repair saw (7 at SS in build e13, worst 359.5 ps). Only
-# slew is repaired here, and the design is routed again only if a cell
-# changed (runs/top_after_release.rst).
+# limit that no repair saw (7 at SS in build e13, worst 359.5 ps). The
+# stage runs twice, each time on the last routes, and the design is routed
+# again only if a cell changed (runs/top_after_release.rst).
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/5_4_eco.odb
+read_db $::env(RESULTS_DIR)/$::env(ODN_ECO_SLEW_INPUT)
 # The ECO stage joined its fill cells to the supplies. Taking them out
 # after the parasitics are chosen marks the supply nets as changed, and
 # repair then stops with EST-0104 (inconsistent parasitics state).
@@ -25,6 +25,9 @@ report_check_types -max_slew -violators -format end
 set before [odn::eco_snapshot]
 global_route -start_incremental
 repair_design
+# Each full route moves hold by a few ps: the second run without a margin
+# met slew and left -0.5 ps of hold at SS in trial e15b.
+repair_timing -hold -hold_margin $::env(ODN_ECO_SLEW_HOLD_MARGIN) -allow_setup_violations
 odn::eco_figures "eco slew repaired, before legalisation"
 
 set changed [odn::eco_legalise $before]

@@ -23,7 +23,7 @@ top_report = for mode in $(TOP_MODES); do for corner in $(TOP_CORNERS); do \
     CORNERS=$$corner ODN_CHECK_STAGE=$(1) ODN_CHECK_DB=$(2) ODN_CHECK_MODE=$$mode || exit 1; \
   done; done
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-eco-slew top-final top-images top-check-test top-ci-early top-clean
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-eco-slew top-eco-slew-2 top-final top-images top-check-test top-ci-early top-clean
 
 $(TOP)/synth.hash: FORCE
 	@scripts/stamp.sh $@ "$(TOP_SETTINGS)" $(TOP_CONFIG) \
@@ -124,16 +124,28 @@ $(TOP)/eco.done: $(TOP)/eco.hash
 	cp $(TOP)/eco.hash $@
 
 # Slew repair on the ECO's routes, timed on their extraction, and the design
-# routed again if a cell changed (flow/odn_top/eco_slew.tcl); it writes
-# 5_route.odb again from 5_4_eco.odb.
+# routed again if a cell changed (flow/odn_top/eco_slew.tcl), twice: the
+# second run on the first one's routes, with a hold margin. Each writes
+# 5_route.odb again, the first from 5_4_eco.odb and the second from
+# 5_5_eco_slew.odb.
+TOP_ECO_SLEW_SETTINGS = ODN_ECO_SLEW_INPUT=5_4_eco.odb ODN_ECO_SLEW_HOLD_MARGIN=0
 $(TOP)/eco_slew.hash: $(TOP)/eco.done FORCE
-	@scripts/stamp.sh $@ "$$(cat $<)" $(TOP_FLOW) flow/odn_top/eco_slew.tcl flow/odn_top/eco_steps.tcl
+	@scripts/stamp.sh $@ "$$(cat $<) $(TOP_ECO_SLEW_SETTINGS)" $(TOP_FLOW) flow/odn_top/eco_slew.tcl flow/odn_top/eco_steps.tcl
 
 $(TOP)/eco_slew.done: $(TOP)/eco_slew.hash
-	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/odn_top/eco_slew.tcl RUN_LOG_NAME_STEM=5_5_eco_slew
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/odn_top/eco_slew.tcl RUN_LOG_NAME_STEM=5_5_eco_slew $(TOP_ECO_SLEW_SETTINGS)
+	cp $(TOP)/results/5_route.odb $(TOP)/results/5_5_eco_slew.odb
 	cp $(TOP)/eco_slew.hash $@
 
-$(TOP)/final.hash: $(TOP)/eco_slew.done FORCE
+TOP_ECO_SLEW_2_SETTINGS = ODN_ECO_SLEW_INPUT=5_5_eco_slew.odb ODN_ECO_SLEW_HOLD_MARGIN=5
+$(TOP)/eco_slew_2.hash: $(TOP)/eco_slew.done FORCE
+	@scripts/stamp.sh $@ "$$(cat $<) $(TOP_ECO_SLEW_2_SETTINGS)" $(TOP_FLOW) flow/odn_top/eco_slew.tcl flow/odn_top/eco_steps.tcl
+
+$(TOP)/eco_slew_2.done: $(TOP)/eco_slew_2.hash
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/odn_top/eco_slew.tcl RUN_LOG_NAME_STEM=5_6_eco_slew $(TOP_ECO_SLEW_2_SETTINGS)
+	cp $(TOP)/eco_slew_2.hash $@
+
+$(TOP)/final.hash: $(TOP)/eco_slew_2.done FORCE
 	@scripts/stamp.sh $@ "$$(cat $<)" $(TOP_FLOW)
 
 $(TOP)/final.done: $(TOP)/final.hash
@@ -181,6 +193,7 @@ top-grt: $(TOP)/grt.done
 top-route: $(TOP)/route.done
 top-eco: $(TOP)/eco.done
 top-eco-slew: $(TOP)/eco_slew.done
+top-eco-slew-2: $(TOP)/eco_slew_2.done
 top-final: $(TOP)/final.done
 
 top-clean:

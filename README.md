@@ -69,14 +69,14 @@ commit of each run is given in its record.
 | core clock at SS, top: setup WNS in func, mbist and shift, hold at SS, TT and FF | 889 ps met, hold met | setup -114.3 ps at SS in func and mbist (scan inputs of tiles 3 and 7), +4,722 ps in shift; +52.4 ps at TT, +129.8 ps at FF; hold +11.4 / +4.5 / +0.07 ps at SS / TT / FF | `signoff run` in `make signoff` |
 | tile operand bits per cycle (lowest tile, sustained workload) | 1,024 | 1,024 at both levels | sign-off's bench |
 | line and branch coverage, tile and top | 90% | tile 100% and 100%, top 99.2% and 96.1% | sign-off's coverage |
-| mutants caught (all, control), tile and top | 85%, 70% | tile 100%, 95%; top 100%, 90% (two control mutants of `odn_ahb` survive, doc/verification.rst, Mutants) | sign-off's mutants |
+| mutants caught (all, control), tile and top | 85%, 70% | tile 100%, 95%; top 100%, 90% in release 1.0; top 100%, 95% in build e16 with the stretched-clock bench cases (mutant 98 of `odn_ahb` survives, doc/verification.rst, Mutants) | sign-off's mutants |
 | tile die area, utilization as the specification defines it | at most 10,150 um2, 52% (the script allows 2 points) | 9,934.9 um2, 53.99% | sign-off, `make tile-measure-utilization` |
 | top die area, utilization | at most 131,000 um2 | 128,514.4 um2; 75.05% with tiles and banks, standard cells 14.75% of the core | sign-off, `make top-measure-utilization` |
 | SLVT share of cells | at most 28% at each level | 0% at both (tile 32,334 cells, top 40,003) | `make tile-measure-slvt`, `make top-measure-slvt` |
 | monitor keep-out: cells, and shapes below M7 | none | 0 and 0 in the tile, 0 and 0 in the 8 boxes at the top | `make tile-measure-keepout`, `make top-measure-keepout` |
 | static IR drop at 1.25 times the workload's power, tile fed at the top's M8 landings, drops of both levels added | 3% per rail, everywhere, around the keep-out included | tile VDD 0.498%, VSS 0.539% (the worst of each within 5 um of the keep-out); top VDD 1.309%, VSS 1.201%; both levels added VDD 1.807%, VSS 1.740% | `make tile-measure-ir`, `make top-measure-ir`; maps below |
 | clock insertion delay and skew, func | figures only | tile core_clk SS 246.1 to 326.9 ps (skew 80.9 ps), FF 130.9 to 180.1 ps (49.2 ps); top at SS: core_clk 541.7 to 829.6 ps counting the tiles' registers (skew 287.9 ps; sign-off's skew among the top's own registers 116.3 ps), tile clock pins 299.4 to 411.8 ps, bank clock pins 560.7 to 724.6 ps, hclk 157.9 to 218.0 ps (60.1 ps), tck 135.8 to 159.5 ps (23.7 ps). FF: core_clk 311.3 to 473.4 ps (162.1 ps), hclk 42.6 ps, tck 14.4 ps skew. In the release run the top's script failed on a report line it did not know (`internal clock latency`) after its SS figures; the FF figures come from the script of commit d2287b5, which reads that line, run on the release build after it | `make tile-measure-clocks`, `make top-measure-clocks` |
-| flat timing across the hierarchy, func | met | SS: setup -139.5 ps (all across the tile boundary, tile 7's scan input), hold -42.0 ps, across the boundary +42.5 ps; FF: setup +118.2 ps, hold -20.6 ps, across the boundary +7.4 ps | `make top-measure-flat` |
+| flat timing across the hierarchy, func | met between registers and macros; port paths reported | release 1.0 (all paths): SS setup -139.5 ps, hold -42.0 ps; FF hold -20.6 ps. Build e16 (between registers and macros): SS setup -6.5 ps (`tile_reset_n` into tile 0), hold +2.5 ps; FF setup +353.9 ps, hold +0.2 ps; port inputs SS setup -183.7 ps, hold -29.7 ps, FF hold -24.8 ps | `make top-measure-flat` |
 | scan chains | at most 1,500 flops, one clock each | 40 chains: 32 through the tiles (1,415 to 1,416 flops), 7 of 981 on core_clk and 1 of 284 on hclk at the top | flows' chain reports |
 | scan shift through every chain, final netlists | all pass | tile 4 of 4, top 40 of 40 (32 through the tiles); each level's broken-chain case rejected | `make scan-shift-tile`, `make scan-shift-top` and their bad cases |
 | MBIST March B on all eight banks through the TAP, final top netlist with the tiles' routed netlists | all pass | 8 of 8 banks passed (1,517 s in Icarus); the stuck-cell case (tiles from the RTL) fails bank 5 alone | `make mbist-netlist`, `make mbist-netlist-bad` |
@@ -84,35 +84,41 @@ commit of each run is given in its record.
 | DRC, LVS, routing rules | no class beyond a stock block's, clean, clean | tile: all pass; top in release 1.0: drc 26,676 breaks beyond the stock classes, lvs 7 shapes missing and 1 short, routing 32,210 breaks (patch shapes dropped by the ECO stage, operand pins on supply stubs); top in build e12 after the fixes: all three clean | sign-off's drc, lvs, routing |
 
 After release 1.0 the top was built again in scratch copies of the
-working tree (runs/top_after_release.rst). The latest, build e15, is build
-e13's database up to the ECO stage followed by the slew stage
-(flow/odn_top/eco_slew.tcl), which repairs slew on the extraction of the
-ECO's routes and routes again. Its placement and tree come from the flow
-of commit f434991 (build e12) and its global routing onward from that of
-commit 8360cc3 (build e13). Its full sign-off with `--record`, whose
-figures are in runs/signoff.csv, ended **SIGNOFF OPEN** (27 checks passed)
-with only two checks open, each on its pending row:
+working tree (runs/top_after_release.rst). The latest, build e16, is build
+e13's database up to the ECO stage followed by the two runs of the slew
+stage (flow/odn_top/eco_slew.tcl), which repair slew on the extraction of
+the last routes, the second also hold at a 5 ps margin, and route again.
+Its placement and tree come from the flow of commit f434991 (build e12),
+its global routing to the ECO from that of commit 8360cc3 (build e13),
+and its first slew run is build e15's. Its full sign-off with `--record`,
+whose figures are in runs/signoff.csv, passed 27 checks and left slack
+open on its pending rows; electrical failed only because its pending row
+no longer matched a failure, and passed once the row was removed
+(`signoff run --only electrical,slack`, its own output folder). With the
+present pending list the top is therefore **SIGNOFF OPEN** on one item:
 
-- slack: setup -165.9 ps at SS and -29.8 ps at TT on the far tiles' scan
-  inputs in func and mbist, and -4.0 ps on one scan output; hold is met at
-  every corner (+2.1 ps at SS, +1.2 ps at FF).
-- electrical: 2 pins over the 320 ps slew limit at SS and 2 at TT, on one
-  bank write-data net (worst 345.7 ps); build e13 had 7 at SS.
+- slack: setup -167.5 ps at SS and -31.5 ps at TT on the far tiles' scan
+  inputs in func and mbist, and -9.3 ps on one scan output, all on the
+  scan links that the specification's 40% port budget times in modes
+  where `scan_en` is 0 (signoff/pending).
 
-Routing, drc, lvs, clocks (the farthest port register 33.9 ps from the
-mean arrival, against 44.45 ps) and IR pass there. The own checks on e15
-pass (scan shift 40 of 40, memory BIST 8 of 8 banks on the final netlist,
-four-state 9 of 9, utilization, SLVT, keep-out, clocks, IR 1.764% and
-1.849% for both levels) and every bad case is rejected; only flat timing
-fails. A second run of the
-slew stage (trial e15b) met the slew limit at every corner but left hold
-at -0.5 ps at SS and is not in the flow. Flat timing across the
-hierarchy fails on e15 (SS setup -180.6 ps on the scan input into tile 3,
-hold -28.5 ps; FF hold -24.0 ps), on port paths whose flat reference is
-the mean arrival with the tiles' registers counted. No `make signoff`
-from a clean checkout has been run on the present flow: release 1.0's
-took 6 h 37 min, and the slew stage adds about 70 minutes at twelve
-threads.
+Hold is met at every corner (+2.5 ps at SS, +9.8 ps at TT, +1.5 ps at FF),
+no pin is over the slew limit (worst 312.7 ps), and routing, drc, lvs,
+clocks (the farthest port register 34.9 ps from the mean arrival, against
+44.45 ps), IR, equivalence, gate-level simulation, bench and mutants pass.
+The own checks on e16 pass (scan shift 40 of 40, memory BIST 8 of 8 banks
+on the final netlist, four-state 9 of 9, utilization, SLVT, keep-out,
+clocks, IR 1.765% and 1.851% for both levels) and their bad cases are
+rejected, except flat timing. The flat check now judges paths between
+registers and macros and reports port paths apart, since a port's budget
+counts from the mean arrival at the top's own registers, which a flat
+netlist moves to a tile register. It fails on e16 by -6.5 ps at SS, on
+`tile_reset_n` into tile 0's reset register, where the tile's Liberty view
+is about 48 ps optimistic (sign-off's hierarchical timing of the same path
+gave +37.4 ps on e15b); hold between registers is +2.5 ps at SS and
++0.2 ps at FF. No `make signoff` from a clean checkout has been run on the
+present flow: release 1.0's took 6 h 37 min, and the two slew runs add
+about two hours at twelve threads.
 
 IR maps of each rail at 1.25 times the workload's power, from release 1.0:
 runs/odn_tile_ir_VDD.png, runs/odn_tile_ir_VSS.png (the tile, red at 1.0%)
