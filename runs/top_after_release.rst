@@ -594,13 +594,13 @@ new routes; they stay on their pending rows. runs/signoff.csv now holds
 e16's top figures, and runs/odn_top_routed.png is e16's routed top.
 
 Own checks on e16, bad cases included: scan shift through all 40 chains
-passed (1,266 s); memory BIST March B through the TAP on the final top
+passed (1,266 s), and the broken-chain case was rejected (2 chains
+failed); memory BIST March B through the TAP on the final top
 netlist passed all eight banks (1,672 s), and the stuck-cell case failed
 bank 5 alone; four-state 9 of 9; utilization 75.08%, SLVT 0%, keep-out,
 clocks and IR (top VDD 1.267%, VSS 1.312%; both levels 1.765% and 1.851%
 at 1.25 times the workload's power) passed, and every measurement's bad
-case was rejected. The scan-shift bad case was not run again on e16
-(e15's run rejected it).
+case was rejected.
 
 Flat timing, with the check now judging paths between registers and
 macros and reporting port paths apart (scripts/measure_flat.tcl):
@@ -631,4 +631,10 @@ gives +37.4 ps: the view's setup at that pin is 107.5 ps of credit, while
 the flat path spends 208 ps inside the tile (a BUFx2 hold buffer at the
 pin takes 109 ps with the top's 132 ps input slew) against a tile clock
 250 ps behind its pin. The view is about 48 ps optimistic on this pin at
-SS, which only flat timing shows.
+SS, which only flat timing shows. Its setup and hold constraints are
+scalars (``setup_rising`` -107.5 ps at ``core_rst_n`` in
+odn_tile_slow.lib), taken at the input slew of the session in which the
+views are written (no driving cell, flow/views.tcl, so an ideal edge),
+while the top drives the pin with 132 ps. Writing the views with the
+top's input slews on the data pins, and building the top again on them,
+is the fix that this points to; it was not tried.

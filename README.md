@@ -108,17 +108,20 @@ clocks (the farthest port register 34.9 ps from the mean arrival, against
 44.45 ps), IR, equivalence, gate-level simulation, bench and mutants pass.
 The own checks on e16 pass (scan shift 40 of 40, memory BIST 8 of 8 banks
 on the final netlist, four-state 9 of 9, utilization, SLVT, keep-out,
-clocks, IR 1.765% and 1.851% for both levels) and their bad cases are
-rejected, except flat timing. The flat check now judges paths between
+clocks, IR 1.765% and 1.851% for both levels), except flat timing, and
+every bad case is rejected. The flat check now judges paths between
 registers and macros and reports port paths apart, since a port's budget
 counts from the mean arrival at the top's own registers, which a flat
 netlist moves to a tile register. It fails on e16 by -6.5 ps at SS, on
 `tile_reset_n` into tile 0's reset register, where the tile's Liberty view
 is about 48 ps optimistic (sign-off's hierarchical timing of the same path
-gave +37.4 ps on e15b); hold between registers is +2.5 ps at SS and
-+0.2 ps at FF. No `make signoff` from a clean checkout has been run on the
-present flow: release 1.0's took 6 h 37 min, and the two slew runs add
-about two hours at twelve threads.
+gave +37.4 ps on e15b): its constraints are scalars, taken with an ideal
+input edge, and the top drives that pin with 132 ps. Hold between
+registers is +2.5 ps at SS and +0.2 ps at FF.
+
+No `make signoff` from a clean checkout has been run on the present flow:
+release 1.0's took 6 h 37 min, and the two slew runs add about two hours
+at twelve threads.
 
 IR maps of each rail at 1.25 times the workload's power, from release 1.0:
 runs/odn_tile_ir_VDD.png, runs/odn_tile_ir_VSS.png (the tile, red at 1.0%)
