@@ -638,3 +638,13 @@ views are written (no driving cell, flow/views.tcl, so an ideal edge),
 while the top drives the pin with 132 ps. Writing the views with the
 top's input slews on the data pins, and building the top again on them,
 is the fix that this points to; it was not tried.
+
+A probe wrote the tile's slow view again in sessions of their own, with
+the views' constraints and ``set_input_transition`` on every data input
+(not kept). At 0 ps it equalled the flow's view. At 130 ps the setup
+constraint of ``core_rst_n`` went from -107.5 to -71.6 ps and its hold
+constraint from 147.5 to 111.7 ps; over all 274 constrained inputs setup
+grew by 20.4 to 35.9 ps and hold fell by 18.7 to 36.7 ps. A view written
+at one slew is thus optimistic in setup and pessimistic in hold for every
+pin that the top drives slower, and a view for each bound would be
+needed, since the constraints are scalars.
