@@ -144,19 +144,26 @@ tile-check-routed: $(TILE)/final.done
 	$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
 	  RUN_LOG_NAME_STEM=floorplan_targets_routed ODN_CHECK_DB=6_final.odb ODN_SCAN=1
 
-# views for the top, each Liberty file from a session with its corner alone
+# views for the top, each Liberty file from a session with its corner alone.
+# VIEWS_INPUT_SLEW (ps) is the data inputs' slew at which the Liberty views'
+# setup constraints are taken, and each data input's max_transition in them
+# (flow/views.tcl); the hand-off views use it too.
+VIEWS_INPUT_SLEW = 150
 TILE_VIEWS = $(TILE)/views
-$(TILE)/views.done: $(TILE)/final.done flow/views.tcl
+$(TILE)/views.hash: $(TILE)/final.done FORCE
+	@scripts/stamp.sh $@ "$$(cat $<) $(VIEWS_INPUT_SLEW)" flow/views.tcl
+
+$(TILE)/views.done: $(TILE)/views.hash
 	mkdir -p $(TILE_VIEWS)
 	for corner in slow typical fast; do \
 	  $(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-	    CORNERS=$$corner ODN_VIEWS=$(TILE_VIEWS) || exit 1; \
+	    CORNERS=$$corner ODN_VIEWS=$(TILE_VIEWS) ODN_VIEWS_INPUT_SLEW=$(VIEWS_INPUT_SLEW) || exit 1; \
 	done
 	cp $(TILE)/results/6_final.gds $(TILE_VIEWS)/odn_tile.gds
 	cp $(TILE)/results/6_final.v $(TILE_VIEWS)/odn_tile.v
 	cp $(TILE)/results/6_final.spef $(TILE_VIEWS)/odn_tile.spef
 	cp $(TILE)/results/scan_chains.txt $(TILE_VIEWS)/odn_tile_scan_chains.txt
-	touch $@
+	cp $(TILE)/views.hash $@
 
 # layout pictures of the placed and the routed tile
 TILE_IMAGES = $(TILE)/images

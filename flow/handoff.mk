@@ -28,7 +28,8 @@ TOP_HANDOFF_ORFS = $(TOP_ORFS) \
 define handoff_level
 for corner in $(HANDOFF_CORNERS); do \
   $(1) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=$(2)_views_$$corner LOG_DIR=$(HANDOFF_LOGS) \
-    CORNERS=$$corner ODN_VIEWS=$(HANDOFF_WORK)/$(2) ODN_VIEWS_SDC=$(CURDIR)/constraints/$(2)/func.sdc || exit 1; \
+    CORNERS=$$corner ODN_VIEWS=$(HANDOFF_WORK)/$(2) ODN_VIEWS_SDC=$(CURDIR)/constraints/$(2)/func.sdc \
+    ODN_VIEWS_INPUT_SLEW=$(VIEWS_INPUT_SLEW) || exit 1; \
 done
 $(1) run RUN_SCRIPT=$(CURDIR)/flow/lvs_netlist.tcl RUN_LOG_NAME_STEM=$(2)_lvs_netlist LOG_DIR=$(HANDOFF_LOGS) \
   ODN_LVS_NETLIST=$(HANDOFF_WORK)/$(2)/$(2)_lvs.v
