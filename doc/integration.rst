@@ -626,8 +626,19 @@ with a manifest.
 Each Liberty file is written in a session with its corner alone, from the
 level's functional-mode constraints with the driving cells left out. The timing model would
 otherwise fold an input's driving cell into every arc from it, the clock's
-arcs included, and the chip's drivers would be counted twice. The
-netlists and SPEF of the top refer to the tile as a cell, so a flat
+arcs included, and the chip's drivers would be counted twice.
+
+The setup and hold constraints of a Liberty view are single values, each
+taken at one slew on the data input: a larger slew gives a larger setup and
+a smaller hold. Each view therefore takes its setup constraints at 150 ps on
+every data input and its hold constraints at an ideal edge, and gives every
+data input a ``max_transition`` of 150 ps (``VIEWS_INPUT_SLEW`` in the
+Makefile). The view is bounded on both sides for any input slew up to that
+limit, and a level that drives an input more slowly breaks the limit in its
+own slew check. The top builds on the tile's views written in the same way.
+The clock inputs keep an ideal edge in the views.
+
+The netlists and SPEF of the top refer to the tile as a cell, so a flat
 simulation or extraction needs the tile's views as well. The banks and
 monitors are macros in the netlists and have no layout in the GDS, so the
 chip must supply their layout.

@@ -648,3 +648,54 @@ grew by 20.4 to 35.9 ps and hold fell by 18.7 to 36.7 ps. A view written
 at one slew is thus optimistic in setup and pessimistic in hold for every
 pin that the top drives slower, and a view for each bound would be
 needed, since the constraints are scalars.
+
+Tile views bounded on input slew (commit 80e5254)
+-------------------------------------------------
+
+flow/views.tcl now writes each corner's model twice in its session: with
+an ideal edge on the data inputs, and with ``set_input_transition`` of
+150 ps on them (``VIEWS_INPUT_SLEW`` in the Makefile). The view takes its
+hold constraints from the first and everything else from the second, and
+writes ``max_transition : 150`` into each of the 274 data inputs, so that
+the top's repair and sign-off's slew check keep every tile input at or
+under the slew at which the view's setup was taken. A view so written is
+pessimistic on both sides for any input slew up to 150 ps. The clock
+input keeps an ideal edge.
+
+The 150 ps comes from the slews that e15b's routed top drives into the
+tiles (sign-off's SS parasitics and constraints, all 2,192 tile data
+inputs, probe not kept): at SS 10 pins between 200 and 249 ps, 87 between
+150 and 200, 275 between 100 and 150 and the rest under 100; at TT 14 and
+at FF 12 over 150 ps, all on the scan inputs of tiles 3 and 7 and a few
+fill and configuration inputs of tile 3. A limit of 150 ps keeps the
+setup pessimism to about 20 to 40 ps and asks the top to buffer the 97
+inputs above it.
+
+Written on e16's tile, the new slow view differs from the old only in its
+548 setup values and the 274 limits. Sign-off's SS timing of e15b's top,
+read once with each view (probe, not kept):
+
+.. list-table::
+   :header-rows: 1
+
+   * - tile inputs at SS
+     - present view
+     - view at 150 ps
+   * - worst setup slack
+     - -163.1 ps (tile 3 ``scan_in[2]``)
+     - -202.8 ps (the same)
+   * - inputs with negative setup slack
+     - 6, all scan inputs of tiles 3 and 7
+     - 11: 10 scan inputs of tiles 2, 3, 6 and 7, and tile 0's
+       ``core_rst_n`` at -2.4 ps
+   * - ``core_rst_n`` of tile 0
+     - +37.4 ps
+     - -2.4 ps
+   * - pins over their slew limit
+     - none at tile inputs
+     - 97
+
+Flat timing gave -10.6 ps on that path of e15 (-6.5 ps on e16), so the new
+view still reads about 4 to 8 ps better than flat timing there; the rest
+is the tile's own clock and derating seen flat. The top is built again on
+the new views in the flow's run of commit 80e5254.
