@@ -159,13 +159,13 @@ tool. Only `SIGNOFF PASS` from `signoff` counts as signed off.
 | `make ci` | the test command: bench and mutants at both levels, the tile through global placement with its checks, early sign-off at both levels, the floorplan check and its bad case, the four-state reset simulation, the proofs of `odn_ahb` control mutants 98 and 100 and of the configuration copy, with their bad cases |
 | `make tile-place`, `make top-place` | one level through global placement; every stage keeps a database and is redone only when its inputs' content changes |
 | `make fourstate` | four-state reset simulation of both levels in Icarus |
-| `make tile-route`, `make tile-final`, `make tile-views`, `make tile-images` | the tile's clock tree and routing, GDS, its views for the top (one Liberty file a corner, each in a session of its own) and the layout pictures |
+| `make tile-route`, `make tile-final`, `make tile-views`, `make tile-images` | the tile's clock tree and routing, GDS, its views for the top (one Liberty file a corner, each in a session of its own, with setup constraints taken at 150 ps on the data inputs, hold constraints at an ideal edge and a max_transition of 150 ps on every data input) and the layout pictures |
 | `make tile-eco` | slew and timing repair on the routed tile; not in the chain, because its detailed route did not finish (runs/tile_eco.rst) |
 | `make top-cts`, `make top-grt`, `make top-route`, `make top-eco`, `make top-eco-slew`, `make top-eco-slew-2`, `make top-final`, `make top-images` | the top's clock tree, global and detailed routing, the repair on the routed database (hold, slew and setup on its own extraction, then every net routed again along the global route's guides), slew repaired again on the extraction of those routes and once more on the new routes with hold at a 5 ps margin, GDS with the tile's layout, and its pictures; `make top-check-test` shows the scan checks reject a bad stitching |
 | `make tile-measure`, `make top-measure` and their `-bad` targets | own measurements: utilization, SLVT share, keep-out, clock insertion delay and skew, IR maps at 1.25 times the workload's power; at the top also flat timing across the hierarchy |
 | `make fourstate-netlist` | the four-state reset simulation on the final netlists |
 | `make signoff` | every level to GDS, `signoff run` on each, then every own check, the tile's beside the top's build; writes a table of steps, times and verdicts to build/signoff_summary.rst. `TILE_NUM_CORES` sets the tile's threads alone (its layout repeats only on the same count). Release 1.0 (`NUM_CORES=12 TILE_NUM_CORES=7`): 6 h 37 min, runs/release_1_0.rst |
-| `make handoff` | after `make signoff`: each level's hand-off views in build/handoff (GDS, LEF abstract, Liberty at SS, TT and FF each from a session of its own in the functional mode without driving cells, netlists for simulation and for LVS, sign-off's SPEF per corner, SDC per mode) with a manifest of files, sizes, checksums, databases and commit; the views are never committed |
+| `make handoff` | after `make signoff`: each level's hand-off views in build/handoff (GDS, LEF abstract, Liberty at SS, TT and FF each from a session of its own in the functional mode without driving cells and bounded on input slew as the tile's views are, netlists for simulation and for LVS, sign-off's SPEF per corner, SDC per mode) with a manifest of files, sizes, checksums, databases and commit; the views are never committed |
 | `make scan-shift-tile`, `make scan-shift-top`, `make mbist-netlist` | shift through every scan chain of the routed netlists, and March B on all eight banks through the TAP on the top netlist with the tile's routed netlist in all eight places (about 25 minutes); each has a `-bad` target that must be rejected (the memory BIST's with the tiles from the RTL) |
 
 `build/` is where every result goes; it may be a link to a cache folder.
