@@ -699,3 +699,26 @@ Flat timing gave -10.6 ps on that path of e15 (-6.5 ps on e16), so the new
 view still reads about 4 to 8 ps better than flat timing there; the rest
 is the tile's own clock and derating seen flat. The top is built again on
 the new views in the flow's run of commit 80e5254.
+
+Sign-off of e16 on the bounded views (probe, not kept): a copy of the
+checkout with e16's top and the tile views of the run of commit 80e5254,
+``signoff run signoff/odn_top.toml --only electrical,slack -j 2`` with its
+own output folder. Sign-off reads the views' ``max_transition``:
+electrical fails on 98 tile inputs at SS (worst tile 3's
+``fill_a_data[7]``, 248.4 ps against 150 ps), 13 at TT and 11 at FF, in
+each mode. Setup at SS is -207.2 ps (tile 3's ``scan_in[2]``) on 13
+endpoints. Eleven of them are scan links; the other two, which the pending
+row for setup also matches because it names the whole item, are tile 0's
+``core_rst_n`` at -3.0 ps and ``u_fill.g_row[0].word[122]`` at -2.1 ps.
+Hold is +1.5 ps at FF, as before. So e16 does not meet the views that the
+flow now writes; the run of commit 80e5254 builds the top on them.
+
+A second probe, on e16's routed database with the new views in the flow's
+own ECO session (its extraction, the flow's SDC): repair_design found 111
+pins over a limit and inserted 101 buffers; with the scan links set false
+in that session alone, ``repair_timing -setup -setup_margin 10`` found 8
+endpoints below 10 ps (worst ``g_bank[6].u_bank.data[87]`` at -22.4 ps on
+the flow's SDC, tile 0's ``core_rst_n`` at -3.0 ps) and met them all
+(worst +10.7 ps) in 18 moves: 4 buffers removed, 3 inserted, 5 cells
+resized. Nothing was routed again. In the flow's own ECO stage the scan
+links stay in, and repair_timing spends its moves on them first.
