@@ -25,6 +25,8 @@ report_check_types -max_slew -violators -format end
 set before [odn::eco_snapshot]
 global_route -start_incremental
 repair_design
+odn::repair_tile_input_slew 0.85 BUFx4f_ASAP7_75t_R $::env(RUN_LOG_NAME_STEM)
+odn::eco_setup_margin $::env(ODN_ECO_SETUP_MARGIN)
 # Each full route moves hold by a few ps: the second run without a margin
 # met slew and left -0.5 ps of hold at SS in trial e15b.
 repair_timing -hold -hold_margin $::env(ODN_ECO_SLEW_HOLD_MARGIN) -allow_setup_violations

@@ -63,3 +63,57 @@ proc odn::eco_reroute {parasitics} {
     read_spef -corner $corner $parasitics
   }
 }
+
+# Setup repair with a margin on every path but the scan links. The scan
+# ports carry the specification's 40% port budget in func and mbist too,
+# and the far tiles' links miss it by up to about 200 ps (signoff/pending),
+# so repair_timing spends its moves on them first and leaves the paths
+# just under zero as they are: on e16 read with the bounded tile views,
+# sign-off found tile 0's core_rst_n at -3.0 ps and a fill word at -2.1 ps,
+# and flat timing reads the core_rst_n paths 4 to 8 ps worse than the
+# views do. With the links set false for setup in this session alone, a
+# probe on e16 met all eight endpoints under 10 ps in 18 moves
+# (runs/top_after_release.rst). Hold on the links stays timed, and the
+# exceptions are taken out again, so that the figures count the links.
+proc odn::eco_setup_margin {margin} {
+  set links_in [get_ports scan_in*]
+  set links_out [get_ports scan_out*]
+  set_false_path -setup -from $links_in
+  set_false_path -setup -to $links_out
+  odn::eco_figures "without the scan links, before setup repair at $margin ps"
+  repair_timing -setup -skip_pin_swap -skip_buffer_removal -setup_margin $margin
+  odn::eco_figures "without the scan links, after setup repair at $margin ps"
+  unset_path_exceptions -setup -from $links_in
+  unset_path_exceptions -setup -to $links_out
+}
+
+# The tile views give every data input a max_transition (flow/views.tcl),
+# at which their setup constraints were taken. repair_design judges a net
+# by its driver's limit and leaves these load pins over theirs: on e16 read
+# with the bounded views, 98 tile inputs at SS were over 150 ps, worst
+# tile 3's fill_a_data[7] at 248 ps behind a BUFx3 and 103 um of wire, and
+# repair_design changed none of them. Each tile input over the given share
+# of its limit gets a buffer of its own at the pin; the buffer's input then
+# takes the long wire, against the cell's own limit.
+proc odn::repair_tile_input_slew {share buffer tag} {
+  set view [open $::env(ODN_TILE_VIEWS)/odn_tile_slow.lib]
+  set text [read $view]
+  close $view
+  if {![regexp {max_transition : ([0-9.]+);} $text -> limit]} {
+    error "eco: the tile's slow view gives no max_transition"
+  }
+  set count 0
+  foreach inst [get_cells -filter "ref_name == odn_tile"] {
+    foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
+      if {[string match *core_clk [get_full_name $pin]]} continue
+      if {[get_property $pin slew_max] <= $share * $limit} continue
+      set location [[sta::sta_to_db_pin $pin] getAvgXY]
+      set x [ord::dbu_to_microns [lindex $location 1]]
+      set y [ord::dbu_to_microns [lindex $location 2]]
+      insert_buffer -buffer_cell $buffer -load_pins $pin -location [list $x $y] \
+        -buffer_name ${tag}_tile_input_$count -net_name ${tag}_tile_input_net_$count
+      incr count
+    }
+  }
+  puts "eco: $count tile inputs over [expr {$share * $limit}] ps given a buffer ($buffer)"
+}

@@ -113,8 +113,11 @@ $(TOP)/route.done: $(TOP)/route.hash
 # -18.9 ps after routing again (flow's figures, build e6b), so the stage
 # keeps the flow's margin. Taking out only the changed nets' wires made the
 # router route every net again over the old wires (506,310 violations at
-# 30% of its first pass).
-TOP_ECO_SETTINGS =
+# 30% of its first pass). Setup is repaired once more at a margin of
+# ODN_ECO_SETUP_MARGIN ps on every path but the scan links, here and in the
+# slew stage (odn::eco_setup_margin in flow/odn_top/eco_steps.tcl).
+TOP_ECO_SETUP_MARGIN = ODN_ECO_SETUP_MARGIN=10
+TOP_ECO_SETTINGS = $(TOP_ECO_SETUP_MARGIN)
 $(TOP)/eco.hash: $(TOP)/route.done FORCE
 	@scripts/stamp.sh $@ "$$(cat $<) $(TOP_ECO_SETTINGS)" $(TOP_FLOW) flow/odn_top/eco.tcl flow/odn_top/eco_steps.tcl
 
@@ -128,7 +131,7 @@ $(TOP)/eco.done: $(TOP)/eco.hash
 # second run on the first one's routes, with a hold margin. Each writes
 # 5_route.odb again, the first from 5_4_eco.odb and the second from
 # 5_5_eco_slew.odb.
-TOP_ECO_SLEW_SETTINGS = ODN_ECO_SLEW_INPUT=5_4_eco.odb ODN_ECO_SLEW_HOLD_MARGIN=0
+TOP_ECO_SLEW_SETTINGS = ODN_ECO_SLEW_INPUT=5_4_eco.odb ODN_ECO_SLEW_HOLD_MARGIN=0 $(TOP_ECO_SETUP_MARGIN)
 $(TOP)/eco_slew.hash: $(TOP)/eco.done FORCE
 	@scripts/stamp.sh $@ "$$(cat $<) $(TOP_ECO_SLEW_SETTINGS)" $(TOP_FLOW) flow/odn_top/eco_slew.tcl flow/odn_top/eco_steps.tcl
 
@@ -137,7 +140,7 @@ $(TOP)/eco_slew.done: $(TOP)/eco_slew.hash
 	cp $(TOP)/results/5_route.odb $(TOP)/results/5_5_eco_slew.odb
 	cp $(TOP)/eco_slew.hash $@
 
-TOP_ECO_SLEW_2_SETTINGS = ODN_ECO_SLEW_INPUT=5_5_eco_slew.odb ODN_ECO_SLEW_HOLD_MARGIN=5
+TOP_ECO_SLEW_2_SETTINGS = ODN_ECO_SLEW_INPUT=5_5_eco_slew.odb ODN_ECO_SLEW_HOLD_MARGIN=5 $(TOP_ECO_SETUP_MARGIN)
 $(TOP)/eco_slew_2.hash: $(TOP)/eco_slew.done FORCE
 	@scripts/stamp.sh $@ "$$(cat $<) $(TOP_ECO_SLEW_2_SETTINGS)" $(TOP_FLOW) flow/odn_top/eco_slew.tcl flow/odn_top/eco_steps.tcl
 
