@@ -786,6 +786,17 @@ after the first run, -0.5 ps after a second one without a margin).
 Routing again only the changed cells' nets was tried and does not serve
 with this router (runs/top_after_release.rst).
 
+Both stages end their repair with two steps for the tile views' bounds
+(flow/odn_top/eco_steps.tcl). Each tile input whose slew is over 85% of
+the views' ``max_transition`` (150 ps; integration notes, Hand-off views) gets a
+BUFx4f at its pin, because repair_design judges a net by its driver's
+limit and leaves a load pin's tighter limit unmet. Then setup is repaired
+at a 10 ps margin with the scan links set false for setup in that session
+alone, because repair_timing otherwise spends its moves on the scan links,
+which miss the port budget of func and mbist (signoff/pending), and leaves
+paths just under zero; flat timing reads the paths into the tiles' reset
+pins 4 to 8 ps worse than the views do. Hold on the links stays timed.
+
 .. list-table::
    :header-rows: 1
    :widths: 44 20 36
