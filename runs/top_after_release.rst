@@ -722,3 +722,72 @@ the flow's SDC, tile 0's ``core_rst_n`` at -3.0 ps) and met them all
 (worst +10.7 ps) in 18 moves: 4 buffers removed, 3 inserted, 5 cells
 resized. Nothing was routed again. In the flow's own ECO stage the scan
 links stay in, and repair_timing spends its moves on them first.
+
+Build e17: ``make signoff`` on the bounded views (in progress)
+--------------------------------------------------------------
+
+``make signoff NUM_CORES=12 TILE_NUM_CORES=7`` in a fresh clone of commit
+80e5254 under /var/cache, with an environment empty but for PATH, HOME (an
+empty folder), FLOW_HOME, PDK_ROOT and PYTHON_EXE, started 2026-12-27
+05:05 UTC. Its build folder held the tile's build from release 1.0's clone
+(runs/release_1_0.rst): no input of a tile stage has changed since that
+release's commit, and the stamps of all seven tile stages, computed in the
+new clone, equalled release 1.0's, so make redid none of them. The tile
+views were written again (162 s; the three Liberty files equal to those of
+the probe above), the tile signed off (SIGNOFF PASS odn_tile, 1,834 s) and
+its chains shifted (258 s), and the top was built from synthesis on the
+new views.
+
+Flow figures at SS in func (each stage's own check):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup (ps)
+     - hold (ps)
+     - note
+   * - placement
+     - -124.1
+     - +20.6
+     - 22 slew violations repaired with 30 buffers
+   * - clock tree
+     - -186.1
+     - +10.2
+     - worst endpoints the scan links; tile 0's ``core_rst_n`` +6.5
+   * - global route, after repair
+     - -192.7
+     - -26.9
+     - no overflow; tile 0's ``core_rst_n`` -83.0
+   * - detailed route
+     -
+     -
+     - 0 violations, 07:50 UTC
+
+At global route the path into tile 0's ``core_rst_n`` starts at
+``tile_reset_n$_DFF_P_``, clocked at 971.3 ps, 100.6 ps after the 855
+ungated registers' mean (870.7 ps on the global route's parasitics). Its
+leaf, ``clkbuf_leaf_64_core_clk_regs_split``, hangs on
+``clkbuf_3_5_0_core_clk_regs`` (a BUFx8 driving 74.9 fF, 154 ps of slew,
+nine leaves), and reaches its flops 150.7 ps later, wire included. Nine
+ungated leaves of that branch (52, 52_split, 54, 55, 64, 64_split, 65, 66,
+67_split; 56 flops) are 64 to 163 ps after the mean, and nine more (15,
+16, 17, 25, 59 to 62, 68) 35 to 38 ps after it; the balancing step
+(flow/odn_top/grt_balance.tcl) moves only the gated groups. The same flop
+was clocked at 972.3 ps in e16's global route and at 859 ps in e15's flat
+timing, so this lateness, not the view, is what the reset path has lost in
+every build; the views written at an ideal edge hid it.
+
+At 08:37 UTC, with the top in its ECO stage, the run was stopped, the
+clone fast-forwarded to commit 6ff4e63 (the ECO and slew stages' steps for
+the tile views' bounds; no input of an earlier stage changed: the stamps
+of the top's stages up to detailed routing and of every tile stage equal
+those of the run) and ``make signoff`` started again with the same
+arguments at 08:37. The ECO stage then ran from its start. Its repair
+buffered 4 tile inputs over 127.5 ps; the setup repair at 10 ps without
+the scan links found 49 endpoints under 10 ps and left the worst, tile 0's
+``core_rst_n`` at -17.0 ps on the flow's figures, where it was (82 cells
+resized, 8 buffers inserted, 3 cells cloned): sizing and buffering do not
+reach a launch clock that is 100 ps late. The fix that this points to is in
+the register tree (the branch under ``clkbuf_3_5_0_core_clk_regs``), and
+it needs a build from the clock tree stage; it was not tried.
