@@ -775,8 +775,14 @@ ungated leaves of that branch (52, 52_split, 54, 55, 64, 64_split, 65, 66,
 16, 17, 25, 59 to 62, 68) 35 to 38 ps after it; the balancing step
 (flow/odn_top/grt_balance.tcl) moves only the gated groups. The same flop
 was clocked at 972.3 ps in e16's global route and at 859 ps in e15's flat
-timing, so this lateness, not the view, is what the reset path has lost in
-every build; the views written at an ideal edge hid it.
+timing: the path has carried this lateness in every build, and the views
+written at an ideal edge hid the miss that it leaves. A probe on e17's
+global route (not kept) resized ``clkbuf_3_5_0_core_clk_regs`` to
+BUFx12f, BUFx16f and BUFx24 in turn: the latest flop went from +163.0 to
++128.9, +125.5 and +126.6 ps, and 55 flops stayed over +60 ps, so the
+lateness lies mostly in the leaves' own wires, which the clock stage's
+split and move steps (flow/odn_top/clock.tcl) lengthen after the tree
+builder has balanced the tree.
 
 At 08:37 UTC, with the top in its ECO stage, the run was stopped, the
 clone fast-forwarded to commit 6ff4e63 (the ECO and slew stages' steps for
