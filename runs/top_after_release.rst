@@ -797,3 +797,16 @@ resized, 8 buffers inserted, 3 cells cloned): sizing and buffering do not
 reach a launch clock that is 100 ps late. The fix that this points to is in
 the register tree (the branch under ``clkbuf_3_5_0_core_clk_regs``), and
 it needs a build from the clock tree stage; it was not tried.
+
+Two probes toward the late branch, neither kept. On e17's global route,
+hanging each late leaf one level higher (on its parent's input net) put
+the leaves of ``clkbuf_3_7_0`` and ``clkbuf_3_6_0`` 29 to 38 ps early but
+those of ``clkbuf_3_5_0`` 30 to 60 ps later than before, and raised the
+count of flops over +60 ps from 56 to 171 after a fresh global route; a
+greedy version that kept a move only if no other leaf got later kept none,
+and a fresh global route alone moved the latest leaf from +163.0 to
++100.7 ps, so these leaves' arrivals follow their routes by tens of ps. On
+e16's routes in the slew stage's session, moving ``tile_reset_n``'s clock
+pin to the nearest leaf within 15 ps of the mean chose a leaf 118.3 um
+away, and the repair after that edit stopped with EST-0104 (inconsistent
+parasitics state). A fix belongs in the clock stage, before routing.
