@@ -119,7 +119,35 @@ gave +37.4 ps on e15b): its constraints are scalars, taken with an ideal
 input edge, and the top drives that pin with 132 ps. Hold between
 registers is +2.5 ps at SS and +0.2 ps at FF.
 
-No `make signoff` from a clean checkout has been run on the present flow:
+Those figures were taken with tile views whose setup and hold constraints
+came from an ideal input edge. Since commit 80e5254 each Liberty view takes
+its setup constraints at 150 ps on the data inputs, its hold constraints at
+an ideal edge, and gives every data input a `max_transition` of 150 ps
+(doc/integration.rst, Hand-off views). Read on these views, e16 no longer
+meets them: sign-off (`--only electrical,slack`, its own output folder)
+finds 98 tile inputs over 150 ps at SS (worst 248.4 ps) and, besides the
+scan links, two setup misses at SS, tile 0's `core_rst_n` at -3.0 ps and
+one fill word at -2.1 ps, both under the pending setup row, which matches
+the whole item (signoff/pending says how its endpoints are read). Since
+commit 6ff4e63 the ECO and slew stages buffer each tile input over 85% of
+its limit and repair setup at a 10 ps margin with the scan links set false
+for setup in that session.
+
+Build e17 is a `make signoff NUM_CORES=12 TILE_NUM_CORES=7` on these views
+in a fresh clone, started 2026-12-27 05:05 UTC at commit 80e5254, with the
+tile stages taken from release 1.0's clone (their stamps equal, so none was
+redone) and restarted at 08:37 UTC at commit 6ff4e63 in the top's ECO
+stage (runs/top_after_release.rst, Build e17). The tile signed off again
+(SIGNOFF PASS) and its chains shifted. The top's run had not ended when
+these notes were written: its sign-off and the own checks of that build
+have not run, and no figure of the top in this README comes from it. Its
+flow figures show the cause of the reset path's miss: `tile_reset_n` sits
+on one of nine ungated leaves of the register tree that reach their 56
+flops 64 to 163 ps after the mean, and the ECO's setup repair left tile
+0's `core_rst_n` at -17.0 ps on the flow's figures. The fix belongs in the
+clock stage and was not tried; two probes toward it are recorded.
+
+No `make signoff` from a clean checkout has ended on the present flow:
 release 1.0's took 6 h 37 min, and the two slew runs add about two hours
 at twelve threads.
 
