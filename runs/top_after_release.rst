@@ -810,3 +810,15 @@ e16's routes in the slew stage's session, moving ``tile_reset_n``'s clock
 pin to the nearest leaf within 15 ps of the mean chose a leaf 118.3 um
 away, and the repair after that edit stopped with EST-0104 (inconsistent
 parasitics state). A fix belongs in the clock stage, before routing.
+
+The restarted ECO stage routed to 0 violations and ended at 09:39 UTC with
+setup -152.7 ps, hold +0.7 ps and 27 pins over the flow's slew limit on its
+own figures. A probe on its database (the stage's own extraction and
+session steps, not kept) read, with the scan links set false for setup,
+-68.0 ps at tile 3's ``cfg_schedule[1]`` and -18.6 to -52.6 ps on eleven
+data registers of banks 3, 6 and 7, where the repair before routing had
+left every such path at +10 ps or more on placement estimates for the
+changed nets: routing every net again moves these paths by tens of ps.
+The two slew stages repair setup at the same margin on the extraction of
+the last routes. The slew stages began at 09:39 UTC; they had not ended
+when this record was written.
