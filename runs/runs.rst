@@ -428,3 +428,13 @@ overflow, DRC is the router's count.
      - 0
      - 128,514 (die)
      - top_after_release.rst
+   * - top: make signoff on the bounded tile views, build e17 (twelve threads; commit 80e5254, restarted in the ECO stage at 6ff4e63; not ended)
+     - odn_top
+     - ECO stage routed (flow's figures); slew stages, final stage, sign-off and own checks not run
+     - -152.7
+     -
+     - +0.7 (SS, flow)
+     - 0
+     - 0
+     - 128,514 (die)
+     - top_after_release.rst
