@@ -433,7 +433,7 @@ overflow, DRC is the router's count.
      - ECO stage routed (flow's figures); slew stages, final stage, sign-off and own checks not run
      - -152.7
      -
-     - +0.7 (SS, flow)
+     - +0.7 (flow's figure, worst of SS and FF)
      - 0
      - 0
      - 128,514 (die)
