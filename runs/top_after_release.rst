@@ -820,5 +820,8 @@ data registers of banks 3, 6 and 7, where the repair before routing had
 left every such path at +10 ps or more on placement estimates for the
 changed nets: routing every net again moves these paths by tens of ps.
 The two slew stages repair setup at the same margin on the extraction of
-the last routes. The slew stages began at 09:39 UTC; they had not ended
-when this record was written.
+the last routes. The first slew stage began at 09:39 UTC. On its extraction it buffered
+one more tile input, and its setup repair at 10 ps without the scan links
+took the worst of 61 endpoints from -68.0 to -17.1 ps and could not meet
+the rest (RSZ-0062); it then repaired hold and routed again. The slew
+stages had not ended when this record was written.
