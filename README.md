@@ -144,8 +144,12 @@ have not run, and no figure of the top in this README comes from it. Its
 flow figures show the cause of the reset path's miss: `tile_reset_n` sits
 on one of nine ungated leaves of the register tree that reach their 56
 flops 64 to 163 ps after the mean, and the ECO's setup repair left tile
-0's `core_rst_n` at -17.0 ps on the flow's figures. The fix belongs in the
-clock stage and was not tried; two probes toward it are recorded.
+0's `core_rst_n` at -17.0 ps on the flow's figures. Routing every net again
+after a repair also moves other paths by tens of ps: without the scan
+links, the ECO's routes read -68.0 ps (tile 3's `cfg_schedule[1]`), and
+the first slew stage's repair took that to -17.1 ps before routing again.
+The fix for the reset path belongs in the clock stage and was not tried;
+two probes toward it are recorded.
 
 No `make signoff` from a clean checkout has ended on the present flow:
 release 1.0's took 6 h 37 min, and the two slew runs add about two hours
