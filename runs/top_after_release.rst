@@ -825,3 +825,17 @@ one more tile input, and its setup repair at 10 ps without the scan links
 took the worst of 61 endpoints from -68.0 to -17.1 ps and could not meet
 the rest (RSZ-0062); it then repaired hold and routed again. The slew
 stages had not ended when this record was written.
+
+A prototype of that fix, not committed, was run only through the clock
+tree stage (``do-cts`` on e17's placement, three threads, judged on
+placement estimates): instead of a buffer of its own on the first leaf's
+input net, a split group joins the nearest other leaf of the same clock
+gate, or of the ungated tree, within 30 um of its centre. It joined 19
+groups; the ungated leaves that had been late (65, 66, 64_split) came
+within 40 ps of the mean, but the latest register went from +103.9 to
++194.5 ps, on three gated leaves of bank 6 (one grown to 42 registers),
+and registers over +60 ps went from 568 to 669. It also joined one
+register of the macro tree's leaf to a leaf of the register tree and
+another the other way. A second version, limited to the same tree, to
+20 um and to groups under a quarter of the leaf they join, joined 15
+groups; its database was not judged before the session's end.
