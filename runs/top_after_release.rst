@@ -830,12 +830,13 @@ A prototype of that fix, not committed, was run only through the clock
 tree stage (``do-cts`` on e17's placement, three threads, judged on
 placement estimates): instead of a buffer of its own on the first leaf's
 input net, a split group joins the nearest other leaf of the same clock
-gate, or of the ungated tree, within 30 um of its centre. It joined 19
-groups; the ungated leaves that had been late (65, 66, 64_split) came
+gate, or of the ungated tree, within 30 um of its centre. The ungated leaves that had been late (65, 66, 64_split) came
 within 40 ps of the mean, but the latest register went from +103.9 to
 +194.5 ps, on three gated leaves of bank 6 (one grown to 42 registers),
 and registers over +60 ps went from 568 to 669. It also joined one
 register of the macro tree's leaf to a leaf of the register tree and
 another the other way. A second version, limited to the same tree, to
 20 um and to groups under a quarter of the leaf they join, joined 15
-groups; its database was not judged before the session's end.
+groups; the probe of its database gave figures equal to e17's own to the
+tenth of a ps, which 15 joins cannot explain, so that reading is not
+trusted and the version was not judged.
