@@ -837,6 +837,8 @@ and registers over +60 ps went from 568 to 669. It also joined one
 register of the macro tree's leaf to a leaf of the register tree and
 another the other way. A second version, limited to the same tree, to
 20 um and to groups under a quarter of the leaf they join, joined 15
-groups; the probe of its database gave figures equal to e17's own to the
-tenth of a ps, which 15 joins cannot explain, so that reading is not
-trusted and the version was not judged.
+groups, single registers of gated trees in the five lines read, and none
+of the late ungated groups, which the quarter limit kept out (its database
+holds 49 split buffers against e17's 64); the probe of its database gave
+the same figures as e17's own to the tenth of a ps, so that version
+changes nothing that matters here.
