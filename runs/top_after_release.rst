@@ -841,4 +841,10 @@ groups, single registers of gated trees in the five lines read, and none
 of the late ungated groups, which the quarter limit kept out (its database
 holds 49 split buffers against e17's 64); the probe of its database gave
 the same figures as e17's own to the tenth of a ps, so that version
-changes nothing that matters here.
+changes nothing that matters here. A third, which lets a group join a leaf
+of at least its own size within 20 um on the same tree, joined 47 groups
+and split 17: leaves 65 and 66 stayed +73.3 and +77.2 ps late (e17:
++77.2 and +74.1), since the group of leaf 64 joined leaf 66 on the same
+late parent, and the latest register was +105.5 ps (e17: +103.9). On
+placement estimates, then, the branch's lateness does not come from the
+split buffers alone; its cause is not yet found.
