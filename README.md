@@ -149,7 +149,7 @@ after a repair also moves other paths by tens of ps: without the scan
 links, the ECO's routes read -68.0 ps (tile 3's `cfg_schedule[1]`), and
 the first slew stage's repair took that to -17.1 ps before routing again.
 The fix for the reset path belongs in the clock stage and was not tried;
-two probes toward it are recorded.
+the probes toward it, and a clock-stage prototype run only through the clock tree stage, are recorded.
 
 No `make signoff` from a clean checkout has ended on the present flow:
 release 1.0's took 6 h 37 min, and the two slew runs add about two hours
