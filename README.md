@@ -140,16 +140,17 @@ redone) and restarted at 08:37 UTC at commit 6ff4e63 in the top's ECO
 stage (runs/top_after_release.rst, Build e17). The tile signed off again
 (SIGNOFF PASS) and its chains shifted. The top's run had not ended when
 these notes were written: its sign-off and the own checks of that build
-have not run, and no figure of the top in this README comes from it. Its
-flow figures show the cause of the reset path's miss: `tile_reset_n` sits
+have not run, and no sign-off or own-check figure of the top in this
+README comes from it; the figures below are the flow's own. They show the cause of the reset path's miss: `tile_reset_n` sits
 on one of nine ungated leaves of the register tree that reach their 56
 flops 64 to 163 ps after the mean, and the ECO's setup repair left tile
 0's `core_rst_n` at -17.0 ps on the flow's figures. Routing every net again
 after a repair also moves other paths by tens of ps: without the scan
 links, the ECO's routes read -68.0 ps (tile 3's `cfg_schedule[1]`), and
 the first slew stage's repair took that to -17.1 ps before routing again.
-The fix for the reset path belongs in the clock stage and was not tried;
-the probes toward it, and a clock-stage prototype run only through the clock tree stage, are recorded.
+The fix for the reset path belongs in the clock stage and is not in the
+flow: probes and a prototype run only through the clock tree stage did not
+yet find the branch's cause (runs/top_after_release.rst).
 
 No `make signoff` from a clean checkout has ended on the present flow:
 release 1.0's took 6 h 37 min, and the two slew runs add about two hours
