@@ -796,7 +796,7 @@ the scan links found 49 endpoints under 10 ps and left the worst, tile 0's
 resized, 8 buffers inserted, 3 cells cloned): sizing and buffering do not
 reach a launch clock that is 100 ps late. The fix that this points to is in
 the register tree (the branch under ``clkbuf_3_5_0_core_clk_regs``), and
-it needs a build from the clock tree stage; no such build was run (the probes and the prototype below went no further than the clock tree stage).
+it needs a build from the clock tree stage; no such build was run (the probes and the prototype below built nothing past the clock tree stage).
 
 Two probes toward the late branch, neither kept. On e17's global route,
 hanging each late leaf one level higher (on its parent's input net) put
