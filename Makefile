@@ -7,7 +7,9 @@ TOOLS := $(shell yosys -V) $(shell openroad -version)
 
 # ORFS overwrites DONT_USE_CELLS from its platform, so it is given here.
 # DFFHQx4 has no scan twin, and the scan flops and clock gates are placed by
-# the flow, never chosen by synthesis or repair.
+# the flow, never chosen by synthesis or repair; only the top's slew stages
+# let their setup repair size a scan flop or change its threshold
+# (flow/odn_top/eco_slew.tcl).
 DONT_USE_ASAP7 = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 # ORFS on one level: $(call orfs,LEVEL,DONT_USE). Its steps are given as

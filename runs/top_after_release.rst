@@ -848,3 +848,22 @@ and split 17: leaves 65 and 66 stayed +73.3 and +77.2 ps late (e17:
 late parent, and the latest register was +105.5 ps (e17: +103.9). On
 placement estimates, then, the branch's lateness does not come from the
 split buffers alone; its cause is not yet found.
+
+The launch flop itself is the lever that the repairs lacked:
+``tile_reset_n$_DFF_P_`` is an SDFHx1 (RVT), and the scan flops are in the
+flow's dont-use list, so no repair could size it or change its threshold.
+A probe on the ECO stage's routed database (its own extraction, the scan
+links set false for setup, not kept), with the reset path at -17.1 ps for
+tile 0 and -12.9 ps for tile 4, replaced the flop by hand: SDFHx2 (RVT)
+gave -11.0 and -6.9 ps, SDFHx4 (RVT) +14.8 and +18.9 ps, SDFHx1 (LVT)
++10.8 and +15.0 ps. With the SDFH cells taken off the dont-use list for
+the session, ``repair_timing -setup -setup_margin 10 -skip_pin_swap
+-skip_buffer_removal`` started from -68.0 ps on 61 endpoints, resized 42
+cells (15 up, 27 threshold swaps, the flop to SDFHx1 LVT among them) and
+left tile 0's ``core_rst_n`` at +10.8 ps, tile 4's at +15.0 ps and every
+endpoint but the scan links at +1.6 ps or more; hold stayed at +0.7 ps.
+The slew stages' setup repair now may size a scan flop or change its
+threshold (flow/odn_top/eco_slew.tcl); the ECO stage is unchanged, so its
+result stands. At 11:4x UTC the run was stopped in its first slew stage,
+the clone fast-forwarded to that commit and ``make signoff`` started again
+with the same arguments.

@@ -26,7 +26,20 @@ set before [odn::eco_snapshot]
 global_route -start_incremental
 repair_design
 odn::repair_tile_input_slew 0.85 BUFx4f_ASAP7_75t_R $::env(RUN_LOG_NAME_STEM)
+# The scan flops are kept from synthesis and repair (DONT_USE_ASAP7 in the
+# Makefile), so no repair could speed up the launch of tile 0's core_rst_n:
+# in build e17 the ECO stage and the first slew stage left it at -17.0 ps
+# behind an SDFHx1 (RVT) whose leaf is clocked about 100 ps after the
+# ungated registers' mean. Every drive and threshold of SDFH has the same
+# pins, so this setup repair may size a scan flop or change its threshold;
+# the chains are untouched. A probe on e17's ECO routes swapped that flop to
+# LVT and met both reset paths (tile 0 +10.8 ps, tile 4 +15.0 ps), with every
+# endpoint but the scan links at +1.6 ps or more
+# (runs/top_after_release.rst).
+set scan_flops [get_lib_cells */SDFH*]
+unset_dont_use $scan_flops
 odn::eco_setup_margin $::env(ODN_ECO_SETUP_MARGIN)
+set_dont_use $scan_flops
 # Each full route moves hold by a few ps: the second run without a margin
 # met slew and left -0.5 ps of hold at SS in trial e15b.
 repair_timing -hold -hold_margin $::env(ODN_ECO_SLEW_HOLD_MARGIN) -allow_setup_violations
