@@ -864,6 +864,6 @@ left tile 0's ``core_rst_n`` at +10.8 ps, tile 4's at +15.0 ps and every
 endpoint but the scan links at +1.6 ps or more; hold stayed at +0.7 ps.
 The slew stages' setup repair now may size a scan flop or change its
 threshold (flow/odn_top/eco_slew.tcl); the ECO stage is unchanged, so its
-result stands. At 11:4x UTC the run was stopped in its first slew stage,
+result stands. At 11:06 UTC the run was stopped in its first slew stage,
 the clone fast-forwarded to that commit and ``make signoff`` started again
 with the same arguments.
