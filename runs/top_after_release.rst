@@ -867,3 +867,26 @@ threshold (flow/odn_top/eco_slew.tcl); the ECO stage is unchanged, so its
 result stands. At 11:06 UTC the run was stopped in its first slew stage,
 the clone fast-forwarded to that commit and ``make signoff`` started again
 with the same arguments.
+
+The first slew stage on that commit repaired setup without the scan links
+from -68.0 to +1.6 ps (27 cells resized, the reset flop to LVT among
+them) and routed again; the second read on those routes -57.5 ps at bank
+3's write data register 127 (from ``u_mbist.bank_data_one``), -37.0 ps
+at tile 3's ``cfg_schedule[1]``, -26.5 and -18.0 ps at banks 7 and 6's
+bit 127, and tile 0's and tile 4's ``core_rst_n`` at +8.4 and +15.5 ps.
+Read on the first slew stage's database (probe, not kept), bit 127 runs
+from one AOI21 near the spine's west end through BUFx6f (x = 35.4 um),
+BUFx6f (x = 135.2 um) and BUFx12f to the eight banks' registers, with
+wire delays of 36.6, 87.9 and 82.4 ps and 268.1 ps of slew at the last
+buffer's input and 250.8 ps at bank 3's register, under the flow's
+280 ps limit; the repair could not rebuffer these nets (RSZ-0075,
+``makeBufferedNet failed``). On those routes 743 input pins were over
+200 ps and 102 over 250 ps. repair_design with a 200 ps limit in the
+same session put 412 buffers on 388 nets and left 3 pins over 200 ps;
+the three bank registers then timed at +131.9, +162.9 and +145.3 ps and
+tile 3's ``cfg_schedule[1]`` at -34.6 ps (changed nets on placement
+estimates), with hold at -18.7 ps before any hold repair. The slew
+stages now repair slew to 200 ps before their setup repair. At 12:5x UTC
+the run was stopped in its second slew stage's detailed routing, the
+clone fast-forwarded to that commit, and ``make signoff`` started again
+with the same arguments; both slew stages run again.
