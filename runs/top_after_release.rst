@@ -886,7 +886,7 @@ same session put 412 buffers on 388 nets and left 3 pins over 200 ps;
 the three bank registers then timed at +131.9, +162.9 and +145.3 ps and
 tile 3's ``cfg_schedule[1]`` at -34.6 ps (changed nets on placement
 estimates), with hold at -18.7 ps before any hold repair. The slew
-stages now repair slew to 200 ps before their setup repair. At 12:5x UTC
+stages now repair slew to 200 ps before their setup repair. At 12:32 UTC
 the run was stopped in its second slew stage's detailed routing, the
 clone fast-forwarded to that commit, and ``make signoff`` started again
 with the same arguments; both slew stages run again.
