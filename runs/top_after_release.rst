@@ -890,3 +890,20 @@ stages now repair slew to 200 ps before their setup repair. At 12:32 UTC
 the run was stopped in its second slew stage's detailed routing, the
 clone fast-forwarded to that commit, and ``make signoff`` started again
 with the same arguments; both slew stages run again.
+
+That change was taken out again (the slew stages are as at commit
+e2cab65): it was judged on placement estimates for the changed nets, and
+the routes disagreed. The first slew stage with it put 418 buffers on 397
+nets; the detailed router then stayed at 56 to 93 violations (45 M5
+spacing) for about 15 passes before it reached 0, and on its routes the
+second stage read setup -154.8 ps without the scan links (bank 6's write
+data register 105, from ``u_mbist.active``), with 36 endpoints under
+0 ps, among them the banks' bits 105 and 127 (-52.2 to -106.0 ps), 18
+words of ``u_fill.g_row[0]`` from ``u_seq.read_slot[3]`` (-72.3 ps at
+worst) and tile 3's ``cfg_schedule[1]`` (-39.5 ps), and 17 pins over the
+flow's 280 ps (worst 383.0 ps). Without the change the same stage had
+read -57.5 ps there. The run was stopped at 13:54 UTC in the second slew
+stage. The first slew stage's database of the 11:06 UTC run, made on
+commit e2cab65 with the same inputs as the flow now committed (its stamp
+equal), was put back as that stage's result, and ``make signoff`` started
+again from the second slew stage.

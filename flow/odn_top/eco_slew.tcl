@@ -24,21 +24,7 @@ report_check_types -max_slew -violators -format end
 
 set before [odn::eco_snapshot]
 global_route -start_incremental
-# Slew is repaired here to 200 ps, not to the flow SDC's 280 ps, which is
-# then read back for the rest of the stage. Each full route moves the long
-# data nets by tens of ps: in build e17 the setup repair of the first slew
-# stage left every endpoint but the scan links at +1.6 ps or more, and on
-# its routes the write data bit 127 of banks 3, 7 and 6 read -57.5, -26.5
-# and -18.0 ps. That bit runs from one gate near the spine's west end through a
-# chain of BUFx6f and BUFx12f about 100 um apart to all eight banks, with
-# 250 to 268 ps of slew at its last loads, under the flow's limit. A probe
-# of this repair at 200 ps on those routes (not kept) put 412 buffers on
-# 388 nets, left 3 input pins over 200 ps, and timed the three bank
-# registers at +131.9 to +162.9 ps, the changed nets on placement
-# estimates (runs/top_after_release.rst).
-set_max_transition 200 [current_design]
 repair_design
-read_sdc $::env(ODN_FLOW_SDC)
 odn::repair_tile_input_slew 0.85 BUFx4f_ASAP7_75t_R $::env(RUN_LOG_NAME_STEM)
 # The scan flops are kept from synthesis and repair (DONT_USE_ASAP7 in the
 # Makefile), so no repair could speed up the launch of tile 0's core_rst_n:
