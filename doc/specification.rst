@@ -796,6 +796,10 @@ alone, because repair_timing otherwise spends its moves on the scan links,
 which miss the port budget of func and mbist (signoff/pending), and leaves
 paths just under zero; flat timing reads the paths into the tiles' reset
 pins 4 to 8 ps worse than the views do. Hold on the links stays timed.
+In the slew stages this setup repair may also size a scan flop or change
+its threshold, which the flow's dont-use list otherwise forbids: the
+launch of the tiles' ``core_rst_n`` is one SDFHx1 on a late leaf, and no
+other move reached it (runs/top_after_release.rst, Build e17).
 
 .. list-table::
    :header-rows: 1
