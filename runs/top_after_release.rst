@@ -907,3 +907,31 @@ stage. The first slew stage's database of the 11:06 UTC run, made on
 commit e2cab65 with the same inputs as the flow now committed (its stamp
 equal), was put back as that stage's result, and ``make signoff`` started
 again from the second slew stage.
+
+The second slew stage, from 13:55 UTC on that database, gave the same
+figures as on its first start: on the first slew stage's routes, setup
+-146.8 ps with the scan links and -57.5 ps without them (bank 3's write
+data register 127), hold +0.5 ps, 21 pins over the flow's 280 ps; its
+setup repair at 10 ps without the links reached +4.9 ps (43 cells
+resized, one buffer, one clone), and hold repair at 5 ps put in 18
+buffers. The router then stayed at 56 violations for several passes, as
+in the trial above, and reached 0 at 14:52 UTC. On its routes the stage
+read setup -147.5 ps with the links, hold -0.2 ps and 20 pins over the
+flow's limit. A probe of that database (its own extraction, scan links
+set false for setup, not kept) read two endpoints besides the scan links
+under 0 ps at SS, bank 3's write data register 127 at -32.9 ps and bank
+7's at -1.6 ps (both from ``u_mbist.bank_data_one``), every other one at
++2.3 ps or more, tile 0's ``core_rst_n`` no longer among those under
+10 ps, and hold -0.2 ps on ``u_wrport.beat_1[257]``'s scan input, the one
+endpoint under 0 ps.
+
+The final stage ended at 15:09 UTC and the top's build took 4,508 s in
+this last start. The scan shift, memory BIST and four-state simulations of
+the final netlist did not compile: the first slew stage had named the
+buffer that it put at a tile input ``5_5_eco_slew_tile_input_029912`` and
+its net ``5_5_eco_slew_tile_input_net_029898`` (the stage's log stem as
+the tag), and the netlist writer left these names, which begin with a
+digit, unescaped (6_final.v line 90251, "Invalid port connection
+expression"). The names now begin with ``tile_input_`` whatever the tag
+(flow/odn_top/eco_steps.tcl); no build has run with that change, which
+makes the ECO and both slew stages run again.

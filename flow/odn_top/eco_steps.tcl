@@ -94,7 +94,11 @@ proc odn::eco_setup_margin {margin} {
 # tile 3's fill_a_data[7] at 248 ps behind a BUFx3 and 103 um of wire, and
 # repair_design changed none of them. Each tile input over the given share
 # of its limit gets a buffer of its own at the pin; the buffer's input then
-# takes the long wire, against the cell's own limit.
+# takes the long wire, against the cell's own limit. The names begin with
+# a letter whatever the tag: in build e17 the first slew stage, tagged with
+# its log stem, named a buffer 5_5_eco_slew_tile_input_029912 and its net,
+# the netlist writer left both unescaped, and every simulation of the final
+# netlist stopped on them.
 proc odn::repair_tile_input_slew {share buffer tag} {
   set view [open $::env(ODN_TILE_VIEWS)/odn_tile_slow.lib]
   set text [read $view]
@@ -111,7 +115,7 @@ proc odn::repair_tile_input_slew {share buffer tag} {
       set x [ord::dbu_to_microns [lindex $location 1]]
       set y [ord::dbu_to_microns [lindex $location 2]]
       insert_buffer -buffer_cell $buffer -load_pins $pin -location [list $x $y] \
-        -buffer_name ${tag}_tile_input_$count -net_name ${tag}_tile_input_net_$count
+        -buffer_name tile_input_${tag}_$count -net_name tile_input_net_${tag}_$count
       incr count
     }
   }
