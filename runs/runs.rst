@@ -428,12 +428,12 @@ overflow, DRC is the router's count.
      - 0
      - 128,514 (die)
      - top_after_release.rst
-   * - top: make signoff on the bounded tile views, build e17 (twelve threads; commit 80e5254, restarted in the ECO stage at 6ff4e63; not ended)
+   * - top: make signoff on the bounded tile views, build e17 (twelve threads; commit 80e5254, restarted in the ECO stage at 6ff4e63 and in the slew stages; built on the flow of e2cab65)
      - odn_top
-     - ECO stage routed (flow's figures); slew stages, final stage, sign-off and own checks not run
-     - -152.7
+     - GDS, sign-off SIGNOFF FAIL: 18 passed; the seven checks that read the final netlist stopped on digit-led names; slack (hold -0.2 ps at FF), clocks, electrical and record failed
+     - -150.1
      -
-     - +0.7 (flow's figure, worst of SS and FF)
+     - -0.2
      - 0
      - 0
      - 128,514 (die)

@@ -136,21 +136,53 @@ for setup in that session.
 Build e17 is a `make signoff NUM_CORES=12 TILE_NUM_CORES=7` on these views
 in a fresh clone, started 2026-12-27 05:05 UTC at commit 80e5254, with the
 tile stages taken from release 1.0's clone (their stamps equal, so none was
-redone) and restarted at 08:37 UTC at commit 6ff4e63 in the top's ECO
-stage (runs/top_after_release.rst, Build e17). The tile signed off again
-(SIGNOFF PASS) and its chains shifted. The top's run had not ended when
-these notes were written: its sign-off and the own checks of that build
-have not run, and no sign-off or own-check figure of the top in this
-README comes from it; the figures below are the flow's own. They show the cause of the reset path's miss: `tile_reset_n` sits
-on one of nine ungated leaves of the register tree that reach their 56
-flops 64 to 163 ps after the mean, and the ECO's setup repair left tile
-0's `core_rst_n` at -17.0 ps on the flow's figures. Routing every net again
-after a repair also moves other paths by tens of ps: without the scan
-links, the ECO's routes read -68.0 ps (tile 3's `cfg_schedule[1]`), and
-the first slew stage's repair took that to -17.1 ps before routing again.
-The fix for the reset path belongs in the clock stage and is not in the
-flow: probes and a prototype run only through the clock tree stage did not
-yet find the branch's cause (runs/top_after_release.rst).
+redone), and restarted four times in the top's ECO and slew stages as the
+flow changed under it (runs/top_after_release.rst, Build e17). The tile
+signed off each time it was run (SIGNOFF PASS) and its chains shifted. The
+top's run ended its build at 15:09 UTC on the flow of commit e2cab65 (its
+ECO stage from commit 6ff4e63, whose ECO inputs are the same):
+
+- The reset path is met. Its launch flop, an SDFHx1 clocked about 100 ps
+  after the ungated registers' mean, was out of every repair's reach
+  behind the dont-use list; the slew stages' setup repair may now size a
+  scan flop or change its threshold (commit e65cabe), and it swapped that
+  flop to LVT. Tile 0's `core_rst_n` went from -17.1 ps to +8.4 ps after
+  the first slew stage's routes and above +10 ps after the second's (flow
+  figures and probes at SS).
+- Each full route after a repair still moves paths by tens of ps. On the
+  final routes a probe (the stage's own extraction, not kept) reads two
+  endpoints besides the scan links under 0 ps at SS: bank 3's write data
+  register 127 at -32.9 ps and bank 7's at -1.6 ps, both on one chain of
+  buffers that carries bit 127 from the spine's west end to all eight
+  banks with 250 to 268 ps of slew, and hold -0.2 ps on one scan input
+  (`u_wrport.beat_1[257]`). A repair of slew to 200 ps in the slew stages
+  was tried and taken out again: its 418 buffers made the routes worse
+  (36 endpoints under 0 ps, worst -154.8 ps).
+- The final netlist does not compile in the simulators: the first slew
+  stage named a tile input buffer and its net with a leading digit
+  (`5_5_eco_slew_tile_input_029912`), which the netlist writer left
+  unescaped. Scan shift, memory BIST and four-state simulation of the top
+  therefore failed on e17 without running. The names begin with a letter
+  since commit 85eb6c0, which no build has run.
+
+e17's sign-off of the top, in that run (its own output folder):
+**SIGNOFF FAIL odn_top** (18 passed; failed: gatesim, equiv, rtl,
+structure, crossings, power, ir, slack, clocks, electrical, record; lock
+not applicable in the clone, which is not a pass). The seven checks that
+read the final netlist stopped with yosys's syntax error on the names
+above, so they judged nothing. Of the rest:
+
+- slack: hold -0.2 ps at FF on one scan input (`u_wrport.beat_1[257]`),
+  a failure; setup -150.1 ps at SS and -2.8 ps at TT on the scan links
+  (pending); in mbist at SS also bank 3's and bank 7's write data
+  register 127 at -32.9 and -1.6 ps, which the pending row does not
+  cover. No scan output misses, so the output setup row is removed.
+- electrical: 3 pins over 320 ps at SS (worst 333.3 ps).
+- clocks: the port registers' skew is 49.7 ps at SS (limit 44.45 ps,
+  `u_wrport.ready_if_accepted`), on a tree built again on the new views.
+- drc, lvs, routing, bench, coverage, mutants and the rest passed.
+
+The tile gave SIGNOFF PASS again in the same run.
 
 No `make signoff` from a clean checkout has ended on the present flow:
 release 1.0's took 6 h 37 min, and the two slew runs add about two hours
