@@ -182,7 +182,11 @@ above, so they judged nothing. Of the rest:
   `u_wrport.ready_if_accepted`), on a tree built again on the new views.
 - drc, lvs, routing, bench, coverage, mutants and the rest passed.
 
-The tile gave SIGNOFF PASS again in the same run.
+The tile gave SIGNOFF PASS again in the same run. e17's own checks of
+the top: utilization, SLVT share, keep-out, clocks and the IR step passed;
+flat timing, scan shift, memory BIST and four-state simulation failed
+because they could not read the final netlist, and ran nothing
+(runs/top_after_release.rst, Build e17).
 
 No `make signoff` from a clean checkout has ended on the present flow:
 release 1.0's took 6 h 37 min, and the two slew runs add about two hours
