@@ -138,7 +138,7 @@ in a fresh clone, started 2026-12-27 05:05 UTC at commit 80e5254, with the
 tile stages taken from release 1.0's clone (their stamps equal, so none was
 redone), and restarted four times in the top's ECO and slew stages as the
 flow changed under it (runs/top_after_release.rst, Build e17). The tile
-signed off each time it was run (SIGNOFF PASS) and its chains shifted. The
+signed off each time its sign-off ended (SIGNOFF PASS) and its chains shifted. The
 top's run ended its build at 15:09 UTC on the flow of commit e2cab65 (its
 ECO stage from commit 6ff4e63, whose ECO inputs are the same):
 
