@@ -571,7 +571,8 @@ The procedure, with ``core_clk`` running and ``core_rst_n`` released:
 March B runs on addresses 0 to 255 with all-zero and all-one words, in the
 elements up(w0); up(r0, w1, r1, w0, r0, w1); up(r1, w0, w1); down(r1, w1,
 w0); down(r0, w1, w0), 16 operations per address. A bank takes 4,096
-accesses, about 3.7 us (Chaconne-ODN interface manual, TAP). A core reset
+accesses, one a ``core_clk`` cycle, and 4,100 ``core_clk`` cycles with the
+last compares (3.64 us at 889 ps). A core reset
 stops a running test and clears its results, and the test starts again if
 ``ENABLE`` is still set. Clearing ``ENABLE`` early leaves ``DONE`` at 0 and
 ``TESTED`` showing only the completed banks.

@@ -151,9 +151,11 @@ A write beat writes up to two words of one bank. With ``wr_addr`` = {bank,
 enable is low keeps its contents. A beat with both enables low is accepted and
 changes nothing. The write buffer holds two beats.
 
-``wr_ready`` is low while ``core_rst_n`` is asserted (from the first rising
-edge of ``core_clk`` at which the synchronized reset is active), while the
-block hands the banks to memory BIST, and while the buffer is full.
+``wr_ready`` is low while ``core_rst_n`` is asserted, while the block hands the
+banks to memory BIST, and while the buffer is full. After ``core_rst_n``
+falls, no transfer completes on the fourth rising edge of ``core_clk`` or any
+later one until the release. Where the fall is too close to an edge to be
+sampled, this starts one edge later.
 
 Command port
 ------------
@@ -163,7 +165,8 @@ one A fragment (that of row *t* div 4) and its own B fragment, as given by the
 bank map, and drain them as one frame of 8 cycles. The command queue holds
 four commands.
 
-``cmd_ready`` is low while ``core_rst_n`` is asserted, until the reload of the
+``cmd_ready`` is low while ``core_rst_n`` is asserted, from the same edge as
+``wr_ready``, until the reload of the
 configuration after a reset of either domain has completed, while a
 configuration write is being loaded, while the banks are handed to memory
 BIST, and while the queue is full.
@@ -248,8 +251,8 @@ accepted.
 
 Under a sustained load (commands back to back, at most one write beat per
 command on average) every tile drives operands in every cycle, 1,024 bits per
-cycle. A frame held back by up to 8 cycles of writes costs no output cycle
-once the staging entries are full.
+cycle. With ``STAGE_DEPTH`` 3 or more, a frame held back by up to 8 cycles of
+writes costs no output cycle once the staging entries are full.
 
 AHB-Lite registers
 ------------------
@@ -309,8 +312,9 @@ Configuration load. A write to a RW register completes on the bus at once and
 sets ``STATUS.PENDING``. The core then stops accepting commands, lets every
 accepted command finish its frames on all tiles, takes a copy of all RW
 registers, and reopens ``cmd_ready``. A register written again while a load is
-in progress keeps ``PENDING`` set and causes another load; ``cmd_ready`` stays
-low until the last load is complete, and ``PENDING`` clears only then.
+in progress keeps ``PENDING`` set and causes another load, and ``cmd_ready``
+stays low until the last load is complete. ``PENDING`` clears first, a few
+``core_clk`` cycles before ``cmd_ready`` reopens.
 Commands accepted before a load use the old values, later ones the new. The
 load completes within 200 ns of the write when the command queue is full (see
 the specification, Configuration load).
@@ -367,8 +371,9 @@ completed; ``FAIL`` may already be set for the bank that was running.
 The test is March B, the 17n-class algorithm of the reference on memory
 BIST, on addresses 0 to 255 with all-zero and all-one words, in the elements
 up(w0); up(r0, w1, r1, w0, r0, w1); up(r1, w0, w1); down(r1, w1, w0);
-down(r0, w1, w0), 16 operations per address. A bank takes 4,096 accesses
-and about 3.7 us.
+down(r0, w1, w0), 16 operations per address. A bank takes 4,096 accesses,
+one a ``core_clk`` cycle, and 4,100 ``core_clk`` cycles with the last compares
+(3.64 us at 889 ps).
 
 Tile ports
 ----------
@@ -433,19 +438,28 @@ Resets
    * - ``core_rst_n``
      - 16 ``core_clk`` cycles
      - Write buffer, command queue, frames in flight and every staging entry
-       are cleared; ``op_valid`` and the operands go to zero. Words of beats
+       are cleared. ``op_valid`` and the operands are zero as sampled from the
+       eighth rising edge of ``core_clk`` after ``core_rst_n`` falls until the
+       release. Words of beats
        accepted but not yet written may or may not be written; every other
        bank word keeps its contents. A running memory BIST is stopped and its
-       results cleared; it starts again if ``ENABLE`` is still set. AHB
+       results cleared. It starts again as a new request if ``ENABLE`` is
+       still set, and beats accepted in the first cycles after the release are
+       written before the grant. AHB
        registers are unchanged; the core takes a fresh copy of them before
        ``cmd_ready`` rises.
    * - ``hreset_n``
      - 8 ``hclk`` cycles
      - AHB registers return to their reset values, and the core loads that
        state as for a configuration write, after the frames it has accepted.
-       Core traffic otherwise goes on. A transfer addressed to the block while
-       it is in reset gets the ERROR response; with none pending,
-       ``ahb_hreadyout`` is high.
+       ``cmd_ready`` falls within a few ``core_clk`` cycles of the reset and
+       stays low, also while ``hreset_n`` is held, until the core has loaded
+       the reset values. Core traffic otherwise goes on. A transfer addressed
+       to the block while it is in reset gets the ERROR response; with none
+       pending, ``ahb_hreadyout`` is high. Because the release passes two
+       synchronizer stages, address phases sampled on the first two rising
+       edges of ``hclk`` after ``hreset_n`` rises still get the ERROR
+       response.
    * - ``trst_n``
      - 10 ns
      - The TAP goes to Test-Logic-Reset, the instruction becomes IDCODE and

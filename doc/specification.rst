@@ -155,6 +155,9 @@ counted from the edge at which a bank's address register loads (A).
    * - edge
      - register
      - place
+   * - A-1
+     - sequencer read slot, bank enable, address and write data
+     - ``odn_seq``, one edge before A
    * - A
      - bank address, enable and write data
      - ``odn_bank``, beside the SRAM pins
@@ -228,7 +231,10 @@ Sequencer
 
 A write behind a command waits until that command's frame has issued slot 4,
 and a command behind a write waits until that write is done, which gives the
-ordering of the interface manual for every bank word. The sequencer holds one
+ordering of the interface manual for every bank word. The sequencer loads its
+read slot, bank enables, addresses and write data into registers of its own
+at the end of the cycle in which it starts a frame or issues a write word, and
+the bank input registers (edge A) load them one edge later. The sequencer holds one
 credit counter per tile, set to ``STAGE_DEPTH`` by reset and incremented by
 the tile's registered ``fill_credit``.
 
@@ -255,9 +261,11 @@ reads an entry. The shortest path to the refill is:
    * - D
      - top credit register loads at the end of the cycle
    * - D+1
-     - credit counter increments at the end of the cycle
+     - frame starts (a credit in the return register counts), and the
+       sequencer's slot, enable, address and write data registers load at the
+       end of the cycle
    * - D+2
-     - frame starts, slot 0 address registers load (edge A)
+     - slot 0 bank address registers load at the end of the cycle (edge A)
    * - D+3 .. D+6
      - E0, E1, E2, E3 at the ends of these cycles
    * - D+7
@@ -275,13 +283,18 @@ reset has acted.
 Tile cycle table
 ----------------
 
-For a frame whose slot 0 is cycle F, slot *s* (0 to 4) reaches the tile's
+Slot *s* of a frame is the cycle at whose end edge A loads for it, one cycle
+after the sequencer starts the frame. For a frame whose slot 0 is cycle F,
+slot *s* (0 to 4) reaches the tile's
 fill port in F+5+s and is written at the end of F+6+s. The entry is full at
 the end of F+10. The drain decision is made in the cycle after an entry is
 seen full, F+11, so the crossbar reads it in F+12 to F+19, and the
 operands appear at the tile's outputs in F+13 to F+20. When a frame is already
 draining, the decision for the next entry is made in its frame cycle 7, so
-frames follow each other without a gap.
+frames follow each other without a gap. A command accepted at idle on the edge
+that ends cycle C joins the order queue at the end of C+1 and starts its frame
+in C+2, so slot 0 is C+3 and its operands appear in C+16 to C+23, first
+sampled 16 edges after acceptance.
 
 .. list-table::
    :header-rows: 1
@@ -312,8 +325,8 @@ frames follow each other without a gap.
      - F+9
      - end of F+10
 
-With a credit returned at *D*, the earliest refill frame starts at D+2 and
-its entry is full at the end of D+12. With four entries, that entry is next
+With a credit returned at *D*, the earliest refill frame has its slot 0 in
+D+2, and its entry is full at the end of D+12. With four entries, that entry is next
 needed for the drain decision in D+31, 18 cycles of margin; with three, in
 D+23, 10 cycles, which still covers two extra repeater stages and a frame held
 behind up to 8 cycles of writes. With two entries it is needed in D+15, 2
