@@ -233,15 +233,15 @@ TILE_NUM_CORES ?= $(NUM_CORES)
 signoff:
 	NUM_CORES=$(NUM_CORES) TILE_NUM_CORES=$(TILE_NUM_CORES) MAKE="$(MAKE)" scripts/signoff_all.sh
 
-# CI: bench and mutants at both levels, early sign-off at both levels, and the
+# CI: bench, coverage and mutants at both levels, early sign-off at both levels, and the
 # four-state reset simulation with its bad case
 CI_OUT = $(BUILD)/ci
 
 .PHONY: ci-bench ci-early ci-fourstate fourstate fourstate-bad fourstate-netlist
 
 ci-bench:
-	signoff run signoff/odn_tile.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out $(CI_OUT)/odn_tile
-	signoff run signoff/odn_top.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out $(CI_OUT)/odn_top
+	signoff run signoff/odn_tile.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(CI_OUT)/odn_tile
+	signoff run signoff/odn_top.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(CI_OUT)/odn_top
 
 ci-early: $(TILE)/place.done $(TOP)/synth.v
 	signoff run signoff/odn_tile.toml --early $(BUILD)/odn_tile/results/3_place.odb --out $(CI_OUT)/odn_tile.early

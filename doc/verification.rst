@@ -317,7 +317,8 @@ difference stays behind ``cfg_hold`` and ends with the reload.
 Coverage
 --------
 
-``signoff run ... --only coverage`` (all runs of each level's bench):
+``signoff run ... --only coverage`` runs all runs of each level's bench with
+line and branch coverage, in CI (``make ci-bench``) and in ``make signoff``:
 
 .. list-table::
    :header-rows: 1
