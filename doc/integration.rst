@@ -75,12 +75,10 @@ hold check.
      - ``core_clk``
      - held stable from request to acknowledge and copied on the
        synchronized request
-   * - memory BIST enable
+   * - memory BIST enable and bank choice
      - ``core_clk``
-     - two-flop synchronizer
-   * - memory BIST bank choice
-     - ``core_clk``
-     - copied only when the synchronized enable starts a test
+     - two-flop synchronizer on each bit; a test starts only when the
+       synchronized value has held for two edges
    * - memory BIST status and grant
      - ``tck``
      - two-flop synchronizer on each bit, with the result bits stable for

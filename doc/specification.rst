@@ -27,6 +27,23 @@ reaches through one gate. The clock tree alone cannot place those gates late
 enough (Clock tree), and neither an RTL change nor a new budget has been
 made for them.
 
+Three faults found after the freeze led to changes in ``odn_ahb`` and
+``odn_mbist``. Each breaks a rule of the interface manual, and a case of the
+top testbench or the crossing proof fails on the RTL without the change.
+
+* A write whose address phase met the acknowledge of a load left the bus
+  side's ``busy`` low for one ``hclk`` period, and ``cmd_ready`` reopened
+  with the old copy in force (interface manual, Configuration load).
+  ``busy`` now counts an accepted write's address phase.
+* At ``core_clk`` periods above 2 ns the core could copy a snapshot on the
+  edge at which memory BIST returned the ports, and accept a command between
+  two loads. The copy now waits until ``cfg_hold`` has been high for one
+  edge, so the command port's ready registers are closed when it lands.
+* The memory BIST bank choice was taken from the TAP's register without a
+  synchronizer, and a start right after a core reset could take a mixture of
+  two updates. The control now crosses as described in Clocks, resets and
+  modes.
+
 Levels and units
 ----------------
 
@@ -375,10 +392,13 @@ Clocks, resets and modes
      - 20 ns
      - TAP controller and its registers
 
-The three clocks are asynchronous. Single-bit crossings use ``odn_sync``;
-multi-bit configuration and memory BIST control cross by a four-phase
-request and acknowledge, with the data held stable from request to
-acknowledge.
+The three clocks are asynchronous. Single-bit crossings use ``odn_sync``.
+The multi-bit configuration crosses by a four-phase request and acknowledge,
+with the data held stable from request to acknowledge. The memory BIST
+control (``ENABLE``, ``ALL`` and ``BANK``) passes through a five-bit
+``odn_sync``, and a test starts only when the synchronized value has held for
+two ``core_clk`` edges. The TAP changes ``MBIST_CTRL`` at most once in three
+``tck`` cycles, so a test never starts on a mixture of two updates.
 
 Core and AHB-Lite resets are synchronized in their own domain by
 ``odn_reset_sync`` for assertion and release, and reset the other flops

@@ -55,7 +55,9 @@ Top testbench
        traffic resumed; ``trst_n`` and a core reset during a test; two
        ``CTRL`` writes stepped through 16 ``hclk`` periods around the return
        of the ports, with a beat and a command waiting on them and
-       ``core_clk`` at 2.5 ns
+       ``core_clk`` at 2.5 ns; a ``CTRL`` write, a ``STATUS`` read and a
+       second ``CTRL`` write 4 to 8 ns before the ports reopen, with
+       ``core_clk`` at 2.1 to 4.0 ns
    * - ``resets`` (random start state)
      - each reset alone at its minimum length in mid-traffic with an access
        in the first cycle after it, a core reset in eight phases of a write
@@ -63,7 +65,10 @@ Top testbench
    * - ``crossing``
      - resets at their minimum length in each cycle of the configuration
        handshake, and ``hreset_n`` 0 to 5 ``hclk`` periods after two
-       register writes with ``core_clk`` at 2.4 and 3.9 ns
+       register writes with ``core_clk`` at 2.4 and 3.9 ns; a ``CTRL``
+       write stepped across the end of the reload after a core reset, and
+       an ``A_BASE`` write across the end of a load held by queued commands
+       at 2.1 to 4.0 ns
 
 Tile testbench
 --------------
@@ -252,6 +257,30 @@ machine's load: run at ``-j 2`` it proved the mutant equivalent in 18 s and
 replaced it (19 of 20), and at ``-j 4`` it ran out of time and the mutant
 survived.
 
+Memory BIST control crossing
+----------------------------
+
+``make mbist-control-proof`` (in CI) proves on ``odn_mbist`` alone that a
+test starts only on the choice (``ALL``, and ``BANK`` or bank 0) of one value
+that ``MBIST_CTRL`` held with ``ENABLE`` set, and that the choice stays fixed
+during the test apart from the step to the next bank of an all-banks test.
+The harness drives the control inputs from a free register that is updated
+at most once in three ``core_clk`` edges and may be cleared to 0 by
+``trst_n`` on any edge, also right after an update. On the edge of each
+change every bit takes the old or the new value on its own. Core reset,
+grant and the bank mismatches are free. The model leaves out two flops that
+sample one bit on one edge and resolve apart, metastability that lasts to
+the next edge, and a clear so close to an update that one sample mixes old,
+new and cleared bits. abc pdr proves it in under a second.
+
+``make mbist-control-proof-bad`` takes the choice straight from the control
+inputs, as the RTL did before the fix named in the specification (RTL
+freeze), and ends with a counterexample in which a start right after a
+core reset reads some bits of the old value and some of the new. Runs
+outside the repository also gave counterexamples for the RTL before the fix
+and for a copy that starts after two equal samples instead of three (an
+update followed by a clear on the next edge).
+
 Stretched core clock
 --------------------
 
@@ -269,17 +298,23 @@ steps. The beat and the command are taken on the reopening edge, beat
 first, and the command's operands must match one configuration that the
 registers held.
 
+A write made during a load is one that follows a ``STATUS`` read of
+``PENDING`` = 1 with no waiting command taken since the load began. The
+bench then no longer allows the value that the write replaced for any
+command accepted after it, which is the interface manual's rule that
+``cmd_ready`` stays low until the last load is complete. The three cases
+that do this (``write_during_reload``, ``write_during_held_load`` and
+``writes_at_reopening``) each fail if no write lands in a load. In the run
+"RTL mend, bench and proofs" of the runs table they landed 60 of 60, 10 of
+15 and 28 of 30 times, and each failed on the RTL before the fix. There the
+reopening case did not hit its window at 3.6 ns, and at 4.0 ns only once.
+
 When no ``core_clk`` edge falls between the rise of ``busy`` and that of
-the request, which are one ``hclk`` period apart, the core copies the
-snapshot on the edge at which ``cfg_hold`` rises. If memory BIST returns
-the ports one edge before that copy, ``cmd_ready`` is high in the cycle
-after it, and the waiting command is accepted with that copy in force.
-In the RTL that copy is the first write's, which the interface manual
-allows for a command accepted after the write. This is a weakness of the
-RTL at ``core_clk`` periods above 2 ns: the command is accepted while
-``STATUS.PENDING`` is still set for the second write, although the
-interface manual keeps ``cmd_ready`` low until the last load is complete.
-The bench accepts it, and the RTL was not changed. In mutant 100 the copy carries
+the request, which are one ``hclk`` period apart, both reach the core on
+the same edge. The core copies the snapshot only after ``cfg_hold`` has
+been high for one edge, so the command port's ready registers are closed
+when the copy lands. At 889 ps the request arrives at least two edges after
+``busy``, so the wait adds no edge there. Above 2 ns it can add one. In mutant 100 the copy carries
 ``A_TRANSPOSED`` of the second write with the schedule of the first
 (``CTRL`` = 0x05), which the registers never held. The mutant miter misses
 this, because it compares the configuration only while ``cfg_hold`` is

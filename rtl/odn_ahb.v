@@ -63,6 +63,7 @@ wire        request_sync;
 wire        busy_sync;
 reg         acknowledge;
 reg         load_needed;
+reg         cfg_held;
 
 // bus reset stages
 odn_reset_sync u_reset_sync (
@@ -89,6 +90,7 @@ wire select_base = ahb_haddr[11:6] == 6'b000100;
 wire access_legal = word_access & (select_control | select_base | (select_read_only & ~ahb_hwrite));
 wire access_accept = address_phase & ~ready_reset & access_legal;
 wire access_error = address_phase & (ready_reset | ~access_legal);
+wire write_accept = access_accept & ahb_hwrite;
 
 // data phase
 // a schedule of 3 is dropped rather than answered with ERROR, because hwdata
@@ -106,7 +108,7 @@ assign ahb_hresp = error_first | error_second;
 always @(posedge hclk) begin
   error_first <= access_error;
   error_second <= error_first;
-  write_phase <= access_accept & ahb_hwrite;
+  write_phase <= write_accept;
 end
 
 always @(posedge hclk) begin
@@ -161,6 +163,8 @@ assign ahb_hrdata = data_base ? {24'd0, base_value} :
 // load request
 // a new snapshot is taken only with request and acknowledge both low and
 // never in reset, so the core cannot copy it while it changes
+// busy covers a write's address phase too, so it cannot drop for a cycle
+// between the acknowledge of one load and the pending flag of the next
 wire load_start = ~bus_reset & ~request & ~acknowledge_sync & (pending | load_needed_sync);
 wire request_next = ~bus_reset & (load_start | (request & ~acknowledge_sync));
 wire pending_next = bus_reset | write_phase | (pending & ~load_start);
@@ -168,7 +172,7 @@ wire pending_next = bus_reset | write_phase | (pending & ~load_start);
 always @(posedge hclk) begin
   request <= request_next;
   pending <= pending_next;
-  busy <= request_next | pending_next;
+  busy <= request_next | pending_next | write_accept;
 end
 
 // the snapshot has no reset, so a bus reset in mid-handshake cannot tear
@@ -201,17 +205,21 @@ odn_sync #(
   .data_out ({request_sync, busy_sync})
 );
 
-wire load = ~core_reset & request_sync & ~acknowledge & cfg_idle;
+// the copy waits until cfg_hold has reached the command port's ready
+// registers, so no command is accepted on the edge that loads it
+wire load = ~core_reset & request_sync & ~acknowledge & cfg_idle & cfg_held;
 
 always @(posedge core_clk) begin
   if (core_reset) begin
     load_needed <= 1'b1;
     acknowledge <= 1'b0;
     cfg_hold <= 1'b1;
+    cfg_held <= 1'b1;
   end else begin
     load_needed <= load_needed & ~load;
     acknowledge <= load | (acknowledge & request_sync);
     cfg_hold <= busy_sync | load_needed;
+    cfg_held <= cfg_hold;
   end
 end
 

@@ -26,7 +26,10 @@ localparam [2:0] RUN        = 3'd2;
 localparam [2:0] DRAIN      = 3'd3;
 localparam [2:0] FINISHED   = 3'd4;
 
+wire [4:0] control_sync;
 wire       enable_sync;
+reg  [4:0] control_last;
+reg  [4:0] control_before;
 reg  [2:0] state;
 reg        all_banks;
 reg  [2:0] bank;
@@ -35,11 +38,24 @@ reg  [7:0] address;
 reg  [2:0] compare_delay;
 reg  [4:0] settle_count;
 
-odn_sync u_enable_sync (
+// a test starts only when the synchronised control has held one value for
+// three edges, so its bank choice is never a mixture of two updates. trst_n
+// can clear the register right after an update, which puts two changes on
+// consecutive edges
+odn_sync #(
+  .WIDTH (5)
+) u_control_sync (
   .clk      (core_clk),
-  .data_in  (ctrl_enable),
-  .data_out (enable_sync)
+  .data_in  ({ctrl_bank, ctrl_all, ctrl_enable}),
+  .data_out (control_sync)
 );
+
+always @(posedge core_clk) begin
+  control_last <= control_sync;
+  control_before <= control_last;
+end
+
+assign enable_sync = control_sync[0];
 
 // march b steps
 reg       step_write;
@@ -75,7 +91,8 @@ wire bank_last = (step == 4'd15) & address_last;
 wire drain_last = step == 4'd3;
 wire next_bank = all_banks & (bank != 3'd7);
 wire stop = core_reset | ~enable_sync;
-wire start = (state == IDLE) & enable_sync;
+wire control_steady = (control_sync == control_last) & (control_last == control_before);
+wire start = (state == IDLE) & enable_sync & control_steady;
 wire issue = (state == RUN) & ~stop;
 
 // handover and sequence
@@ -85,7 +102,9 @@ always @(posedge core_clk) begin
   end else begin
     case (state)
       IDLE: begin
-        state <= WAIT_GRANT;
+        if (start) begin
+          state <= WAIT_GRANT;
+        end
       end
       WAIT_GRANT: begin
         if (grant) begin
@@ -116,7 +135,7 @@ always @(posedge core_clk) begin
     request <= 1'b0;
   end else if (!enable_sync) begin
     request <= active;
-  end else if (state == IDLE) begin
+  end else if (start) begin
     request <= 1'b1;
   end
 end
@@ -141,8 +160,8 @@ end
 
 always @(posedge core_clk) begin
   if (start) begin
-    all_banks <= ctrl_all;
-    bank <= ctrl_all ? 3'd0 : ctrl_bank;
+    all_banks <= control_sync[1];
+    bank <= control_sync[1] ? 3'd0 : control_sync[4:2];
   end else if (state == DRAIN && drain_last && next_bank) begin
     bank <= bank + 3'd1;
   end

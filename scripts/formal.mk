@@ -9,13 +9,19 @@ COPY_SBY = tests/cases/formal/odn_ahb_copy.sby
 COPY_PROOFS = nominal_lanes stretched_lanes slower_lanes
 COPY_BAD = stopped_control nominal_every_write
 
-.PHONY: mutant-proofs mutant-proofs-bad copy-proofs copy-proofs-bad
+# memory BIST bank choice across the tck crossing
+MBIST_CONTROL_SBY = tests/cases/formal/odn_mbist_control.sby
+MBIST_CONTROL_PROOFS = mbist_control
+MBIST_CONTROL_BAD = mbist_control_direct_choice
 
-# $(call formal,TASKS,VERDICT,SBY): each task must end in VERDICT, and a FAIL
-# counts only with a counterexample trace. A timeout, an error or an
-# unknown result never matches.
+.PHONY: mutant-proofs mutant-proofs-bad copy-proofs copy-proofs-bad mbist-control-proof mbist-control-proof-bad
+
+# $(call formal,TASKS,VERDICT,SBY[,MUTANTS]): each task must end in VERDICT,
+# and a FAIL counts only with a counterexample trace. A timeout, an error or
+# an unknown result never matches. MUTANTS names the copies to write, all of
+# them when it is empty.
 formal = mkdir -p $(FORMAL); \
-  python3 scripts/formal_mutants.py --out $(FORMAL)/mutants > $(FORMAL)/mutants.log || { cat $(FORMAL)/mutants.log; exit 1; }; \
+  python3 scripts/formal_mutants.py --out $(FORMAL)/mutants $(4) > $(FORMAL)/mutants.log || { cat $(FORMAL)/mutants.log; exit 1; }; \
   matched=0; missed=0; \
   for task in $(1); do \
     rm -rf $(FORMAL)/$$task; \
@@ -48,4 +54,14 @@ copy-proofs:
 copy-proofs-bad:
 	@$(call formal,$(COPY_BAD),FAIL,$(COPY_SBY)); \
 	echo "copy proofs bad: $$matched rejected, $$missed passed or undecided"; \
+	[ $$missed -eq 0 ]
+
+mbist-control-proof:
+	@$(call formal,$(MBIST_CONTROL_PROOFS),PASS,$(MBIST_CONTROL_SBY),direct_choice); \
+	echo "mbist control proof: $$matched passed, $$missed failed"; \
+	[ $$missed -eq 0 ]
+
+mbist-control-proof-bad:
+	@$(call formal,$(MBIST_CONTROL_BAD),FAIL,$(MBIST_CONTROL_SBY),direct_choice); \
+	echo "mbist control proof bad: $$matched rejected, $$missed passed or undecided"; \
 	[ $$missed -eq 0 ]

@@ -4,36 +4,61 @@ import sys
 import tempfile
 from pathlib import Path
 
-SOURCE = Path(__file__).resolve().parent.parent / "rtl" / "odn_ahb.v"
+RTL = Path(__file__).resolve().parent.parent / "rtl"
 
-RENAME = ("module odn_ahb (", "module odn_ahb_mutant (")
+# an odn_ahb mutant runs beside the original in a miter, so it takes another
+# name; the odn_mbist mutant is read in place of the original
+RENAME = {
+    "odn_ahb": ("module odn_ahb (", "module odn_ahb_mutant ("),
+}
 
 # each change must match exactly once in the source
 MUTANTS = {
-    "98": [
-        (
-            "wire load_start = ~bus_reset & ~request & ~acknowledge_sync & (pending | load_needed_sync);",
-            "wire load_start = ~request & ~acknowledge_sync & (pending | load_needed_sync);",
-        ),
-    ],
-    "100": [
-        (
-            "  if (load_start) begin\n"
-            "    snapshot_schedule <= schedule;\n"
-            "    snapshot_a_transposed <= a_transposed;\n",
-            "  snapshot_a_transposed <= a_transposed;\n"
-            "  if (load_start) begin\n"
-            "    snapshot_schedule <= schedule;\n",
-        ),
-    ],
+    "98": (
+        "odn_ahb",
+        [
+            (
+                "wire load_start = ~bus_reset & ~request & ~acknowledge_sync & (pending | load_needed_sync);",
+                "wire load_start = ~request & ~acknowledge_sync & (pending | load_needed_sync);",
+            ),
+        ],
+    ),
+    "100": (
+        "odn_ahb",
+        [
+            (
+                "  if (load_start) begin\n"
+                "    snapshot_schedule <= schedule;\n"
+                "    snapshot_a_transposed <= a_transposed;\n",
+                "  snapshot_a_transposed <= a_transposed;\n"
+                "  if (load_start) begin\n"
+                "    snapshot_schedule <= schedule;\n",
+            ),
+        ],
+    ),
+    "direct_choice": (
+        "odn_mbist",
+        [
+            (
+                "    all_banks <= control_sync[1];\n"
+                "    bank <= control_sync[1] ? 3'd0 : control_sync[4:2];\n",
+                "    all_banks <= ctrl_all;\n"
+                "    bank <= ctrl_all ? 3'd0 : ctrl_bank;\n",
+            ),
+        ],
+    ),
 }
 
 
-def mutate(text, number):
-    for old, new in [RENAME] + MUTANTS[number]:
+def mutate(text, name):
+    module, changes = MUTANTS[name]
+    source = RTL / f"{module}.v"
+    if module in RENAME:
+        changes = [RENAME[module]] + changes
+    for old, new in changes:
         count = text.count(old)
         if count != 1:
-            sys.exit(f"FAIL mutant {number}: expected text found {count} times in {SOURCE}:\n{old}")
+            sys.exit(f"FAIL mutant {name}: expected text found {count} times in {source}:\n{old}")
         text = text.replace(old, new)
     return text
 
@@ -44,18 +69,19 @@ def main():
     parser.add_argument("mutants", nargs="*", default=sorted(MUTANTS))
     arguments = parser.parse_args()
 
-    original = SOURCE.read_text()
     arguments.out.mkdir(parents=True, exist_ok=True)
-    for number in arguments.mutants:
-        if number not in MUTANTS:
-            sys.exit(f"FAIL no mutant {number}")
+    for name in arguments.mutants:
+        if name not in MUTANTS:
+            sys.exit(f"FAIL no mutant {name}")
+        module = MUTANTS[name][0]
+        original = (RTL / f"{module}.v").read_text()
         # written under another name first, so that a run beside this one
         # never reads a partial file
-        target = arguments.out / f"odn_ahb_mutant_{number}.v"
+        target = arguments.out / f"{module}_mutant_{name}.v"
         with tempfile.NamedTemporaryFile("w", dir=arguments.out, suffix=".partial", delete=False) as partial:
-            partial.write(mutate(original, number))
+            partial.write(mutate(original, name))
         Path(partial.name).replace(target)
-        print(f"mutant {number}: {target}")
+        print(f"mutant {name}: {target}")
 
 
 if __name__ == "__main__":

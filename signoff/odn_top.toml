@@ -104,14 +104,8 @@ reason = "the configuration snapshot is written only with request and acknowledg
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_tap.mbist_control"]
-to = ["u_mbist.u_enable_sync.stage1"]
-reason = "the MBIST enable bit of the TAP's control register into core_clk"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_tap.mbist_control"]
-to = ["u_mbist.all_banks", "u_mbist.bank"]
-reason = "the bank selection is written by the same TAP update as the enable bit and copied only when the synchronised enable starts a test, two core_clk edges or more later"
+to = ["u_mbist.u_control_sync.stage1"]
+reason = "the MBIST enable, all-banks and bank bits of the TAP's control register into core_clk, each bit through its own two stages; a test starts only when the synchronised value has held for two edges, and the TAP changes it at most once in three tck cycles, so the bank choice is never a mixture of two updates"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -201,6 +201,9 @@ module odn_top_tb;
   int version_floor = 0;
   history_t recent [$];
 
+  // values replaced while their own load was in progress, which no later command may use
+  bit passed_over [int];
+
   // core ports
   beat_t write_queue [$];
   request_t command_queue [$];
@@ -250,6 +253,8 @@ module odn_top_tb;
     record.b_index = int'(request.b_index);
     record.accepted = cycle;
     for (int version = version_floor; version < versions.size(); version++) begin
+      if (passed_over.exists(version))
+        continue;
       record.candidates.push_back(memory.read(versions[version], record.a_index, record.b_index));
       record.versions.push_back(version);
       record.alive.push_back(1'b1);
@@ -797,6 +802,20 @@ module odn_top_tb;
     bit error;
     ahb_write(ADDR_CTRL, ctrl, error);
     wait_loaded(2000.0, "configuration load");
+  endtask
+
+  // the transfers end in a STATUS read and a register write. With PENDING read set and no
+  // waiting command taken since the load began, the write lands in that load, so the value
+  // that it replaces must never reach a command accepted after it.
+  task automatic write_during_load(transfer_t transfers [$], longint accepted, output bit landed, output realtime done);
+    response_t responses [$];
+    int last;
+    ahb_run(transfers, responses);
+    last = responses.size() - 1;
+    done = responses[last].done;
+    landed = responses[last - 1].rdata[0] === 1'b1 && !responses[last].error && commands_accepted == accepted;
+    if (landed)
+      passed_over[versions.size() - 2] = 1'b1;
   endtask
 
   task automatic set_bases(int bank, int a_base, int b_base);
@@ -1482,6 +1501,88 @@ module odn_top_tb;
     period_ns = nominal;
   endtask
 
+  // CTRL written twice around a STATUS read as memory BIST returns the ports, core_clk stretched
+  // the second write ends two to four hclk periods before the ports reopen, which each
+  // attempt measures at the beat's acceptance for the next one.
+  task automatic writes_at_reopening();
+    real periods [5] = '{2.1, 2.6, 3.1, 3.6, 4.0};
+    logic [31:0] values [2][3] = '{'{32'h00, 32'h10, 32'h18}, '{32'h10, 32'h08, 32'h00}};
+    logic [63:0] captured;
+    transfer_t transfers [$];
+    fragment_t a_fragment;
+    fragment_t b_fragment;
+    bit error;
+    bit landed;
+    int hits;
+    int initial_errors;
+    int previous_errors;
+    int pair;
+    realtime updated;
+    realtime taken;
+    realtime reopening;
+    realtime done;
+    longint accepted;
+    longint beats;
+    real nominal;
+    nominal = period_ns;
+    hits = 0;
+    initial_errors = errors;
+    reopening = 30.0;
+    a_fragment = distinct_fragment(8'h40);
+    b_fragment = distinct_fragment(8'h80);
+    set_bases(1, 0, 0);
+    tap_instruction(IR_MBIST_CTRL);
+    foreach (periods[p])
+      for (int attempt = 0; attempt < 6 && errors == initial_errors; attempt++) begin
+        previous_errors = errors;
+        pair = attempt % 2;
+        period_ns = periods[p];
+        ahb_write(ADDR_CTRL, values[pair][0], error);
+        wait_loaded(2000.0, "CTRL before memory BIST");
+        tap_data(MBIST_CTRL_BITS, 64'({3'd6, 1'b0, 1'b1}), captured);
+        while (wr_ready !== 1'b0 || cmd_ready !== 1'b0)
+          @(posedge core_clk);
+        memory.forget_all();
+        push_write({3'd1, 7'd2}, 2'b11, {a_fragment[128 +: 128], b_fragment[0 +: 128]}, 1'b0);
+        push_command(5, 1, 1'b0);
+        accepted = commands_accepted;
+        beats = writes_accepted;
+        transfers.delete();
+        transfers.push_back(single(1'b1, ADDR_CTRL, values[pair][1]));
+        transfers.push_back(single(1'b0, ADDR_STATUS, 0));
+        transfers.push_back(single(1'b1, ADDR_CTRL, values[pair][2]));
+        fork
+          tap_data(MBIST_CTRL_BITS, 64'({3'd6, 1'b0, 1'b0}), captured);
+          begin
+            wait (tap_state == UPDATE_DR);
+            updated = $realtime;
+
+            // the second write's data phase ends 8 to 10 ns after the call
+            #(reopening - 9.0 - 2.0 * HCLK_PERIOD - HCLK_PERIOD * (attempt / 2));
+            write_during_load(transfers, accepted, landed, done);
+          end
+          begin
+            wait (tap_state == UPDATE_DR);
+            while (writes_accepted == beats)
+              @(posedge core_clk);
+            taken = $realtime;
+          end
+        join
+        reopening = taken - updated;
+        hits += int'(landed);
+        wait_loaded(2000.0, "CTRL written twice as the ports reopen");
+        period_ns = nominal;
+        wait_drained();
+        if (errors != previous_errors)
+          fail($sformatf("frames of the command not of CTRL = %h, written after %h during its load, %0.3f ns %s",
+                         8'(values[pair][2]), 8'(values[pair][1]), taken - done,
+                         $sformatf("before the ports reopened, core_clk %0.2f ns", periods[p])));
+      end
+    $display("%0d of the second CTRL writes landed in the load of the first", hits);
+    if (hits == 0)
+      fail("no second CTRL write landed in the load of the first");
+  endtask
+
   task automatic test_mbist_traffic();
     logic [63:0] captured;
     int bank;
@@ -1555,6 +1656,7 @@ module odn_top_tb;
     wait_drained();
 
     config_at_reopening();
+    writes_at_reopening();
   endtask
 
   // a write and a command held on the ports through a core reset
@@ -1707,6 +1809,133 @@ module odn_top_tb;
       push_command($urandom_range(127, 0), $urandom_range(31, 0), 1'b1);
       wait_drained();
     end
+
+    // registers written while a load is in progress
+    write_during_reload();
+    write_during_held_load();
+  endtask
+
+  // a CTRL write that lands in the reload after a core reset, with two commands waiting
+  task automatic write_during_reload();
+    int steps = 60;
+    transfer_t transfers [$];
+    bit error;
+    bit landed;
+    int hits;
+    int initial_errors;
+    int previous_errors;
+    realtime released;
+    realtime done;
+    longint accepted;
+    hits = 0;
+    initial_errors = errors;
+    transfers.push_back(single(1'b0, ADDR_STATUS, 0));
+    transfers.push_back(single(1'b1, ADDR_CTRL, 32'h1e));
+    for (int step = 0; step < steps && errors == initial_errors; step++) begin
+      previous_errors = errors;
+      ahb_write(ADDR_CTRL, 32'h16, error);
+      wait_loaded(2000.0, "CTRL before the core reset");
+      #(HCLK_PERIOD * (step % 5) / 5.0);
+      fork
+        pulse_core_reset(CORE_RESET_CYCLES);
+        begin
+          wait_cycles(READY_RESET_EDGES + 2);
+          push_command($urandom_range(127, 0), $urandom_range(31, 0), 1'b0);
+          push_command($urandom_range(127, 0), $urandom_range(31, 0), 1'b0);
+        end
+      join
+      released = $realtime;
+      accepted = commands_accepted;
+
+      // the write's data phase ends 6 to 8 ns after the call
+      #(2.0 + 2.0 * step / steps);
+      write_during_load(transfers, accepted, landed, done);
+      hits += int'(landed);
+      wait_ready(1000.0, "after CTRL written in the reload");
+      wait_loaded(2000.0, "CTRL written in the reload");
+      wait_drained();
+      if (errors != previous_errors)
+        fail($sformatf("frames of a command not of CTRL = 1e, written in the reload %0.3f ns after core_rst_n rose",
+                       done - released));
+    end
+    $display("%0d of the CTRL writes landed in the reload", hits);
+    if (hits == 0)
+      fail("no CTRL write landed in the reload");
+  endtask
+
+  // an A_BASE write that lands in a CTRL load held back by queued frames, core_clk stretched
+  // at each period a load alone first shows by its STATUS reads where PENDING clears, and
+  // the write's data phase then ends there, one hclk period before it, or one after it.
+  task automatic write_during_held_load();
+    real periods [5] = '{2.1, 2.6, 3.1, 3.6, 4.0};
+    int offsets [4] = '{0, 0, -1, 1};
+    transfer_t transfers [$];
+    response_t responses [$];
+    bit error;
+    bit landed;
+    int hits;
+    int initial_errors;
+    int previous_errors;
+    realtime written;
+    realtime load_end;
+    realtime done;
+    longint accepted;
+    real nominal;
+    nominal = period_ns;
+    hits = 0;
+    initial_errors = errors;
+    load_end = 0.0;
+    foreach (periods[p])
+      foreach (offsets[attempt]) begin
+        if (errors != initial_errors)
+          break;
+        previous_errors = errors;
+        ahb_write(ADDR_CTRL, 32'h00, error);
+        ahb_write(ADDR_A_BASE + 12'h14, 32'h00, error);
+        wait_loaded(2000.0, "registers before a held load");
+        period_ns = periods[p];
+        for (int i = 0; i < 8; i++)
+          push_command($urandom_range(127, 0), $urandom_range(31, 0), 1'b0);
+        wait_cycles(12);
+        transfers.delete();
+        transfers.push_back(single(1'b1, ADDR_CTRL, 32'h09));
+        ahb_run(transfers, responses);
+        written = responses[0].done;
+
+        // the load cannot end while accepted frames are outstanding, so a count taken
+        // then misses no command accepted after the load
+        wait_cycles(8);
+        accepted = frames_pending() ? commands_accepted : -1;
+        transfers.delete();
+        if (attempt == 0) begin
+          for (int i = 0; i < 200; i++)
+            transfers.push_back(single(1'b0, ADDR_STATUS, 0));
+          ahb_run(transfers, responses);
+          load_end = -1.0;
+          foreach (responses[i])
+            if (load_end < 0.0 && responses[i].rdata[0] === 1'b0)
+              load_end = responses[i].done - written;
+          if (load_end < 0.0)
+            fail($sformatf("held load: STATUS.PENDING still set %0.3f ns after the CTRL write",
+                           responses[$].done - written));
+        end else begin
+          // the write's data phase ends 6 to 8 ns after the call
+          #(written + load_end + HCLK_PERIOD * offsets[attempt] - 7.0 - $realtime);
+          transfers.push_back(single(1'b0, ADDR_STATUS, 0));
+          transfers.push_back(single(1'b1, ADDR_A_BASE + 12'h14, 32'h80 + 32'(attempt)));
+          write_during_load(transfers, accepted, landed, done);
+          hits += int'(landed);
+        end
+        wait_loaded(2000.0, "A_BASE written in a held load");
+        period_ns = nominal;
+        wait_drained();
+        if (errors != previous_errors)
+          fail($sformatf("frames of a command not of A_BASE[5] = %h, written in a held CTRL load %0.3f ns after it, %s",
+                         8'h80 + 8'(attempt), done - written, $sformatf("core_clk %0.2f ns", periods[p])));
+      end
+    $display("%0d of the A_BASE writes landed in a held load", hits);
+    if (hits == 0)
+      fail("no A_BASE write landed in a held load");
   endtask
 
   // clocks

@@ -225,7 +225,7 @@ tool. Only `SIGNOFF PASS` from `signoff` counts as signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants at both levels, the tile through global placement with its checks, early sign-off at both levels, the floorplan check and its bad case, the four-state reset simulation, the proofs of `odn_ahb` control mutants 98 and 100 and of the configuration copy, with their bad cases |
+| `make ci` | the test command: bench, coverage and mutants at both levels, the tile through global placement with its checks, early sign-off at both levels, the floorplan check and its bad case, the four-state reset simulation, the proofs of `odn_ahb` control mutants 98 and 100, of the configuration copy and of the memory BIST control crossing, with their bad cases |
 | `make tile-place`, `make top-place` | one level through global placement; every stage keeps a database and is redone only when its inputs' content changes |
 | `make fourstate` | four-state reset simulation of both levels in Icarus |
 | `make tile-route`, `make tile-final`, `make tile-views`, `make tile-images` | the tile's clock tree and routing, GDS, its views for the top (one Liberty file a corner, each in a session of its own, with setup constraints taken at 150 ps on the data inputs, hold constraints at an ideal edge and a max_transition of 150 ps on every data input) and the layout pictures |
