@@ -33,8 +33,8 @@ check_stage = $(call orfs,$(1),$(2)) run \
 
 .PHONY: all ci
 all: tile-place
-ci: ci-bench tile-ci ci-early ci-fourstate mutant-proofs mutant-proofs-bad copy-proofs copy-proofs-bad mbist-control-proof mbist-control-proof-bad
-	@echo "ci: 10 passed, 0 failed"
+ci: ci-bench tile-ci ci-early ci-fourstate mutant-proofs mutant-proofs-bad copy-proofs copy-proofs-bad mbist-control-proof mbist-control-proof-bad snapshot-proof snapshot-proof-bad
+	@echo "ci: 12 passed, 0 failed"
 
 .PHONY: FORCE
 FORCE:

@@ -116,37 +116,21 @@ Survivors, each with the reason that the bench does not catch it:
   reset values where the RTL holds those of the withdrawn write. A command
   accepted after ``hreset_n`` falls may use either, and the reload after
   the reset gives both the reset values, so the ports show no difference
-  that the interface manual rules out. The mutant breaks only the rule that
-  the snapshot is held stable from request to acknowledge, which lies
-  inside ``odn_ahb``, and the bench reads the ports alone.
+  that the interface manual rules out.
 * ``odn_ahb``, ``snapshot_a_transposed`` loaded in every cycle (mutant
-  100): with fixed clock periods a torn copy reaches the core only while
-  ``cfg_hold`` is high. The ``mbist_traffic`` run now catches it with a
-  stretched ``core_clk`` (Stretched core clock, below).
+  100): its torn copy reaches the core only while ``cfg_hold`` is high.
+  The copy waits until the command port's ready registers are closed, so
+  no command uses it.
 
-With the stretched-clock cases in the bench, ``signoff run
-signoff/odn_top.toml --only bench,mutants -j 3`` on the RTL (run "top bench
-and mutants, stretched core clock cases") ended in SIGNOFF PARTIAL with
-both checks passed:
-
-.. list-table::
-   :header-rows: 1
-
-   * - check
-     - result
-     - time
-   * - bench
-     - 15 of 15 items, every run BENCH PASS
-     - 373 s
-   * - mutants, all modules
-     - 30 of 30
-     - 1,106 s, both draws
-   * - mutants, control logic
-     - 19 of 20, ``low_pending`` again proved equivalent and replaced
-     -
-
-Mutant 100 was caught by the ``mbist_traffic`` run, and mutant 98 is the one
-survivor at the top.
+Both ``odn_ahb`` mutants survive sign-off's mutant check on the present RTL
+(run "RTL mend, bench and proofs", control logic 18 of 20 at the top with
+survivors 98 and 100), and a Verilator build of the bench with each
+mutant's copy of ``odn_ahb`` passed every run. Both break the rule that the
+snapshot is held stable while the core may copy it, which lies inside
+``odn_ahb``, and the bench reads the ports alone. The snapshot proof
+catches both (Configuration snapshot, below). ``make snapshot-proof``
+proves the rule on the RTL in 84 s, and ``make snapshot-proof-bad`` ends
+with a counterexample for each mutant in 2 s or less.
 
 Two bench cases were added earlier for these orders and timings, as checks
 of the specified behaviour: in the tile's ``order`` run each pair's four B
@@ -257,6 +241,62 @@ machine's load: run at ``-j 2`` it proved the mutant equivalent in 18 s and
 replaced it (19 of 20), and at ``-j 4`` it ran out of time and the mutant
 survived.
 
+Configuration snapshot
+----------------------
+
+``make snapshot-proof`` (in CI) proves on the RTL of ``odn_ahb`` alone that
+the snapshot registers never change on an ``hclk`` edge while the core may
+copy them, which is the specification's rule that the data is held stable
+from request to acknowledge. The core may copy while the request or either
+of its two stages in ``u_request_sync`` is high. The acknowledge is left
+out of this condition, because the core copies only on an edge at which its
+synchronized request is high. A core reset clears the acknowledge while the
+stages may still hold the old request, and the bus side may then take the
+next snapshot. The stages are therefore excused in a core reset up to two
+edges before its minimum length, by which time they have followed the
+request. Without that excuse the RTL fails in this way, with no copy at
+risk.
+
+The assumptions are those of the copy proof's ``slower_lanes`` task, with
+0 to 3 ``core_clk`` edges in an ``hclk`` period and never two empty periods
+in a row, which is the 4 ns limit of the Chaconne-ODN integration notes,
+Resets. The check starts at the first release of ``hreset_n``. Bit 0 of
+each base byte is compared, by the argument of the copy proof, because the
+full width took over 300 s.
+
+``make snapshot-proof-bad`` (in CI) runs the same property on the copies of
+mutants 98 and 100 from scripts/formal_mutants.py. It searches with ``abc
+bmc3`` up to 100 steps on one clock waveform that the assumptions allow,
+``core_clk`` at the ``hclk`` period and rising halfway between two ``hclk``
+edges, because with free clock edges ``abc pdr`` did not always end within
+300 s. A counterexample on that waveform is one under the full
+assumptions. The times below are from one run of both targets, one task at
+a time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - task
+     - design
+     - result
+   * - ``snapshot``
+     - RTL
+     - proved (84 s)
+   * - ``snapshot_mutant_98`` (bad case)
+     - mutant 98
+     - counterexample at step 53 (2 s)
+   * - ``snapshot_mutant_100`` (bad case)
+     - mutant 100
+     - counterexample at step 25 (1 s)
+
+In the mutant 98 trace a bus reset withdraws a load request before the core
+has copied it (``cfg_idle`` low), and on the next ``hclk`` edge the mutant
+loads the reset values while the request is still in the core's second
+stage. In the mutant 100 trace a ``CTRL`` write lands on the edge that
+starts a load, and its ``A_TRANSPOSED`` enters the snapshot one edge later
+with the request high. The two counterexamples show that the check is
+reached. No cover was run.
+
 Memory BIST control crossing
 ----------------------------
 
@@ -314,17 +354,19 @@ the request, which are one ``hclk`` period apart, both reach the core on
 the same edge. The core copies the snapshot only after ``cfg_hold`` has
 been high for one edge, so the command port's ready registers are closed
 when the copy lands. At 889 ps the request arrives at least two edges after
-``busy``, so the wait adds no edge there. Above 2 ns it can add one. In mutant 100 the copy carries
-``A_TRANSPOSED`` of the second write with the schedule of the first
-(``CTRL`` = 0x05), which the registers never held. The mutant miter misses
-this, because it compares the configuration only while ``cfg_hold`` is
-low. Run outside the repository with 1 to 3 ``core_clk`` edges in an
-``hclk`` period, it still proved (87 s), and it did so with 0 to 3 edges
-and never two empty periods in a row (130 s). The mutant 98 miter with 1
-to 3 edges did not end within 1,500 s.
+``busy``, so the wait adds no edge there. Above 2 ns it can add one. In
+mutant 100 the copy can carry ``A_TRANSPOSED`` of the second write with the
+schedule of the first (``CTRL`` = 0x05), which the registers never held.
+That copy lands only while ``cfg_hold`` is high and is replaced before
+``cfg_hold`` falls, so no command uses it. The mutant miter compares the
+configuration only while ``cfg_hold`` is low. Run outside the repository
+on the RTL before the mend, with 1 to 3 ``core_clk`` edges in an ``hclk`` period, it still proved
+(87 s), and it did so with 0 to 3 edges and never two empty periods in a row
+(130 s). The mutant 98 miter with 1 to 3 edges did not end within 1,500 s.
 
 Each case was run in a Verilator build of the bench with the RTL and with
-each mutant's copy of ``odn_ahb`` from scripts/formal_mutants.py:
+each mutant's copy of ``odn_ahb`` from scripts/formal_mutants.py (run "RTL
+mend, bench and proofs"):
 
 .. list-table::
    :header-rows: 1
@@ -340,9 +382,10 @@ each mutant's copy of ``odn_ahb`` from scripts/formal_mutants.py:
    * - ``mbist_traffic``
      - passed
      - passed
-     - failed in 2 of 16 steps, operands of ``CTRL`` = 0x05
+     - passed
 
-The other eight runs of the bench pass with mutant 98 as well.
+The other eight runs of the bench pass with both mutants as well, so on the
+present RTL the bench catches neither mutant 98 nor mutant 100.
 
 In the ``crossing`` case the core copies the withdrawn request during the
 reset in several steps, as a probe of the copy showed in a build outside
@@ -365,8 +408,8 @@ line and branch coverage, in CI (``make ci-bench``) and in ``make signoff``:
      - 105 of 105
      - 34 of 34
    * - odn_top
-     - 526 of 530 (99.2%)
-     - 268 of 279 (96.1%)
+     - 532 of 536 (99.25%)
+     - 270 of 281 (96.09%)
 
 At the top the uncovered lines are the setting of a memory BIST fail bit,
 which needs a faulty bank that the bench cannot make without reaching inside

@@ -438,3 +438,13 @@ overflow, DRC is the router's count.
      - 0
      - 128,514 (die)
      - top_after_release.rst
+   * - RTL mend, bench and proofs (commit d031349; bench, coverage and mutants at the top, proofs of odn_ahb and odn_mbist)
+     - odn_top
+     - RTL: bench 15 of 15 (13 of 15 on the RTL before the mend), coverage 99.25% and 96.09%, control mutants 18 of 20
+     -
+     -
+     -
+     -
+     -
+     -
+     - rtl_mend.rst

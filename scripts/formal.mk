@@ -14,7 +14,13 @@ MBIST_CONTROL_SBY = tests/cases/formal/odn_mbist_control.sby
 MBIST_CONTROL_PROOFS = mbist_control
 MBIST_CONTROL_BAD = mbist_control_direct_choice
 
+# configuration snapshot of odn_ahb held while the core may copy it
+SNAPSHOT_SBY = tests/cases/formal/odn_ahb_snapshot.sby
+SNAPSHOT_PROOFS = snapshot
+SNAPSHOT_BAD = snapshot_mutant_98 snapshot_mutant_100
+
 .PHONY: mutant-proofs mutant-proofs-bad copy-proofs copy-proofs-bad mbist-control-proof mbist-control-proof-bad
+.PHONY: snapshot-proof snapshot-proof-bad
 
 # $(call formal,TASKS,VERDICT,SBY[,MUTANTS]): each task must end in VERDICT,
 # and a FAIL counts only with a counterexample trace. A timeout, an error or
@@ -64,4 +70,14 @@ mbist-control-proof:
 mbist-control-proof-bad:
 	@$(call formal,$(MBIST_CONTROL_BAD),FAIL,$(MBIST_CONTROL_SBY),direct_choice); \
 	echo "mbist control proof bad: $$matched rejected, $$missed passed or undecided"; \
+	[ $$missed -eq 0 ]
+
+snapshot-proof:
+	@$(call formal,$(SNAPSHOT_PROOFS),PASS,$(SNAPSHOT_SBY)); \
+	echo "snapshot proof: $$matched passed, $$missed failed"; \
+	[ $$missed -eq 0 ]
+
+snapshot-proof-bad:
+	@$(call formal,$(SNAPSHOT_BAD),FAIL,$(SNAPSHOT_SBY),98 100); \
+	echo "snapshot proof bad: $$matched rejected, $$missed passed or undecided"; \
 	[ $$missed -eq 0 ]

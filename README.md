@@ -56,7 +56,12 @@ lvs and record):
 
 RTL freeze is declared at commit a62e504 (Chaconne-ODN specification, RTL
 freeze): from then on an RTL change needs a reason from a report, a review
-or a failing test.
+or a failing test. The top's RTL changed at commit d031349 for three faults
+of the configuration load and of the memory BIST control crossing, each
+shown by a bench case or a proof that fails without the change (same
+section; runs/rtl_mend.rst). Every layout figure in this README, release
+1.0's and those of the builds after it, is of the RTL before that change.
+The mended RTL has not been laid out to the end (Build e18, below).
 
 ## Targets and results
 
@@ -68,8 +73,8 @@ commit of each run is given in its record.
 | core clock at SS, tile: setup WNS in func and shift, hold at FF | 889 ps met, hold met | setup +0.6 ps (func), +140.5 ps (shift); hold +2.8 ps at FF, +20.7 ps at SS | `signoff run` in `make signoff` |
 | core clock at SS, top: setup WNS in func, mbist and shift, hold at SS, TT and FF | 889 ps met, hold met | setup -114.3 ps at SS in func and mbist (scan inputs of tiles 3 and 7), +4,722 ps in shift; +52.4 ps at TT, +129.8 ps at FF; hold +11.4 / +4.5 / +0.07 ps at SS / TT / FF | `signoff run` in `make signoff` |
 | tile operand bits per cycle (lowest tile, sustained workload) | 1,024 | 1,024 at both levels | sign-off's bench |
-| line and branch coverage, tile and top | 90% | tile 100% and 100%, top 99.2% and 96.1% | sign-off's coverage |
-| mutants caught (all, control), tile and top | 85%, 70% | tile 100%, 95%; top 100%, 90% in release 1.0; top 100%, 95% in build e16 with the stretched-clock bench cases (mutant 98 of `odn_ahb` survives, doc/verification.rst, Mutants) | sign-off's mutants |
+| line and branch coverage, tile and top | 90% | tile 100% and 100%, top 99.25% and 96.09% on the mended RTL (run "RTL mend, bench and proofs"; both levels measured the same in the CI rehearsal of commit d031349) | sign-off's coverage, in CI since commit d2af58e |
+| mutants caught (all, control), tile and top | 85%, 70% | tile 100%, 95% in release 1.0 and 100%, 90% in the CI rehearsal of commit d031349 (the `frame_last` mutant is proved equivalent or survives with the machine's load); top 100%, 90% on the mended RTL, mutants 98 and 100 of `odn_ahb` surviving the bench and caught by `make snapshot-proof-bad` (run "RTL mend, bench and proofs"; doc/verification.rst, Mutants) | sign-off's mutants |
 | tile die area, utilization as the specification defines it | at most 10,150 um2, 52% (the script allows 2 points) | 9,934.9 um2, 53.99% | sign-off, `make tile-measure-utilization` |
 | top die area, utilization | at most 131,000 um2 | 128,514.4 um2; 75.05% with tiles and banks, standard cells 14.75% of the core | sign-off, `make top-measure-utilization` |
 | SLVT share of cells | at most 28% at each level | 0% at both (tile 32,334 cells, top 40,003) | `make tile-measure-slvt`, `make top-measure-slvt` |
@@ -225,7 +230,7 @@ tool. Only `SIGNOFF PASS` from `signoff` counts as signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants at both levels, the tile through global placement with its checks, early sign-off at both levels, the floorplan check and its bad case, the four-state reset simulation, the proofs of `odn_ahb` control mutants 98 and 100, of the configuration copy and of the memory BIST control crossing, with their bad cases |
+| `make ci` | the test command: bench, coverage and mutants at both levels, the tile through global placement with its checks, early sign-off at both levels, the floorplan check and its bad case, the four-state reset simulation, the proofs of `odn_ahb` control mutants 98 and 100, of the configuration copy, of the configuration snapshot's stability and of the memory BIST control crossing, with their bad cases |
 | `make tile-place`, `make top-place` | one level through global placement; every stage keeps a database and is redone only when its inputs' content changes |
 | `make fourstate` | four-state reset simulation of both levels in Icarus |
 | `make tile-route`, `make tile-final`, `make tile-views`, `make tile-images` | the tile's clock tree and routing, GDS, its views for the top (one Liberty file a corner, each in a session of its own, with setup constraints taken at 150 ps on the data inputs, hold constraints at an ideal edge and a max_transition of 150 ps on every data input) and the layout pictures |
