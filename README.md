@@ -197,6 +197,17 @@ No `make signoff` from a clean checkout has ended on the present flow:
 release 1.0's took 6 h 37 min, and the two slew runs add about two hours
 at twelve threads.
 
+Build e18 is a `make signoff NUM_CORES=12 TILE_NUM_CORES=7` of the mended
+RTL in a fresh clone with an empty HOME, started 2026-12-28 02:20 UTC at
+commit d031349, after the tile's stages had been built from synthesis in
+the same clone (runs/top_after_release.rst, Build e18). The tile signed
+off again (SIGNOFF PASS odn_tile, 28 checks passed; lock is not applicable
+in the clone and passed in the working checkout), and its chains shifted,
+4 of 4. The top was built from synthesis through global routing, with no
+overflow, and was in detailed routing when this README was last written.
+Its ECO, slew and final stages, its sign-off and the own checks of the top
+have not run on the mended RTL.
+
 IR maps of each rail at 1.25 times the workload's power, from release 1.0:
 runs/odn_tile_ir_VDD.png, runs/odn_tile_ir_VSS.png (the tile, red at 1.0%)
 and runs/odn_top_ir_VDD.png, runs/odn_top_ir_VSS.png (the top, red at 2.0%);
