@@ -20,7 +20,6 @@ odn::eco_figures "eco before"
 
 set before [odn::eco_snapshot]
 remove_fillers
-global_route -start_incremental
 
 repair_design
 repair_timing -setup -skip_pin_swap -skip_buffer_removal -setup_margin 0

@@ -23,7 +23,6 @@ odn::eco_figures "eco slew before"
 report_check_types -max_slew -violators -format end
 
 set before [odn::eco_snapshot]
-global_route -start_incremental
 repair_design
 odn::repair_tile_input_slew 0.85 BUFx4f_ASAP7_75t_R $::env(RUN_LOG_NAME_STEM)
 # The scan flops are kept from synthesis and repair (DONT_USE_ASAP7 in the

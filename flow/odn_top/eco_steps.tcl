@@ -18,12 +18,16 @@ proc odn::eco_parasitics {parasitics} {
   read_sdc $::env(ODN_FLOW_SDC)
 }
 
-# Every wire is taken out and the design routed again along the incremental
-# global route's guides, then fill is put back, the routed database written
-# and a new extraction read. With only the changed nets' wires taken out,
-# the detailed router routed every net again over the old wires and counted
-# 506,310 violations at 30% of its first pass. The caller has legalised its
-# changes and started the incremental global route.
+# Every wire is taken out and the design routed again, globally and then in
+# detail, then fill is put back, the routed database written and a new
+# extraction read. With only the changed nets' wires taken out, the detailed
+# router routed every net again over the old wires and counted 506,310
+# violations at 30% of its first pass. The global route is a fresh one: in
+# build e18 the incremental update after the ECO stage's 1,416 changed
+# cells was still in its maze routing, on one thread, after an hour, where
+# a full global route of the top takes about two minutes
+# (runs/top_after_release.rst, Build e18). The caller has legalised its
+# changes.
 proc odn::eco_reroute {parasitics} {
   set unrouted 0
   foreach net [[ord::get_db_block] getNets] {
@@ -33,11 +37,25 @@ proc odn::eco_reroute {parasitics} {
     }
   }
   puts "eco: the wires of $unrouted nets taken out"
-  global_route -end_incremental
 
-  set arguments {}
-  foreach {variable option} {dbProcessNode -db_process_node OR_SEED -or_seed OR_K -or_k
+  # pin access and global route as the flow's global routing step runs them
+  set access {}
+  foreach {variable option} {dbProcessNode -db_process_node
       VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer} {
+    if {[info exists ::env($variable)] && $::env($variable) ne ""} {
+      lappend access $option $::env($variable)
+    }
+  }
+  pin_access {*}$access
+  set global {}
+  if {[info exists ::env(GLOBAL_ROUTE_ARGS)]} {
+    set global $::env(GLOBAL_ROUTE_ARGS)
+  }
+  global_route -congestion_report_file \
+    $::env(REPORTS_DIR)/congestion_$::env(RUN_LOG_NAME_STEM).rpt {*}$global
+
+  set arguments $access
+  foreach {variable option} {OR_SEED -or_seed OR_K -or_k} {
     if {[info exists ::env($variable)] && $::env($variable) ne ""} {
       lappend arguments $option $::env($variable)
     }
