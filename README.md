@@ -246,7 +246,7 @@ tool. Only `SIGNOFF PASS` from `signoff` counts as signed off.
 | `make fourstate` | four-state reset simulation of both levels in Icarus |
 | `make tile-route`, `make tile-final`, `make tile-views`, `make tile-images` | the tile's clock tree and routing, GDS, its views for the top (one Liberty file a corner, each in a session of its own, with setup constraints taken at 150 ps on the data inputs, hold constraints at an ideal edge and a max_transition of 150 ps on every data input) and the layout pictures |
 | `make tile-eco` | slew and timing repair on the routed tile; not in the chain, because its detailed route did not finish (runs/tile_eco.rst) |
-| `make top-cts`, `make top-grt`, `make top-route`, `make top-eco`, `make top-eco-slew`, `make top-eco-slew-2`, `make top-final`, `make top-images` | the top's clock tree, global and detailed routing, the repair on the routed database (hold, slew and setup on its own extraction, then every net routed again along the global route's guides), slew repaired again on the extraction of those routes and once more on the new routes with hold at a 5 ps margin, GDS with the tile's layout, and its pictures; `make top-check-test` shows the scan checks reject a bad stitching |
+| `make top-cts`, `make top-grt`, `make top-route`, `make top-eco`, `make top-eco-slew`, `make top-eco-slew-2`, `make top-final`, `make top-images` | the top's clock tree, global and detailed routing, the repair on the routed database (hold, slew and setup on its own extraction, then every wire taken out and the design routed again, globally afresh and in detail), slew repaired again on the extraction of those routes and once more on the new routes with hold at a 5 ps margin, GDS with the tile's layout, and its pictures; `make top-check-test` shows the scan checks reject a bad stitching |
 | `make tile-measure`, `make top-measure` and their `-bad` targets | own measurements: utilization, SLVT share, keep-out, clock insertion delay and skew, IR maps at 1.25 times the workload's power; at the top also flat timing across the hierarchy |
 | `make fourstate-netlist` | the four-state reset simulation on the final netlists |
 | `make signoff` | every level to GDS, `signoff run` on each, then every own check, the tile's beside the top's build; writes a table of steps, times and verdicts to build/signoff_summary.rst. `TILE_NUM_CORES` sets the tile's threads alone (its layout repeats only on the same count). Release 1.0 (`NUM_CORES=12 TILE_NUM_CORES=7`): 6 h 37 min, runs/release_1_0.rst |
