@@ -103,8 +103,8 @@ $(TOP)/route.done: $(TOP)/route.hash
 	cp $(TOP)/route.hash $@
 
 # Slew, setup and hold repair on the routed top, timed on its own
-# extraction, then every wire taken out and the design routed again along
-# the incremental global route's guides; it writes 5_route.odb again from
+# extraction, then every wire taken out and the design routed again, with
+# a fresh global route (flow/odn_top/eco_steps.tcl); it writes 5_route.odb again from
 # 5_route_routed.odb (flow/odn_top/eco.tcl). On build e6 it took sign-off's
 # hold misses from 81 endpoints to 2 and the slew pins from 18 to none
 # (runs/top_closure.rst), and routing again moved hold by up to 28 ps from
