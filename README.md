@@ -200,13 +200,26 @@ at twelve threads.
 Build e18 is a `make signoff NUM_CORES=12 TILE_NUM_CORES=7` of the mended
 RTL in a fresh clone with an empty HOME, started 2026-12-28 02:20 UTC at
 commit d031349, after the tile's stages had been built from synthesis in
-the same clone (runs/top_after_release.rst, Build e18). The tile signed
-off again (SIGNOFF PASS odn_tile, 28 checks passed; lock is not applicable
-in the clone and passed in the working checkout), and its chains shifted,
-4 of 4. The top was built from synthesis through global routing, with no
-overflow, and was in detailed routing when this README was last written.
-Its ECO, slew and final stages, its sign-off and the own checks of the top
-have not run on the mended RTL.
+the same clone, and started again from its stamps on 2026-12-28 04:41 UTC
+(runs/top_after_release.rst, Build e18). The tile signed off again each
+time (SIGNOFF PASS odn_tile, 28 checks passed; lock is not applicable in
+the clone and passed in the working checkout), and its chains shifted,
+4 of 4. The top's detailed route and its ECO and first slew stages reached
+0 violations; the ECO stage's incremental global route did not end in
+about 50 minutes, so the ECO and slew stages now route globally afresh
+(commit e63e7c5; 2 minutes, no overflow). The second slew stage was still
+routing when this README was last written. The final stage, the top's
+sign-off and the own checks of the top have not run on the mended RTL.
+
+Probes of e18 (same record) found setup misses at SS that are not on the
+scan links and that sign-off's pending setup row would hide: the write
+port's two clock gates miss on their `wr_valid` enables, by 73 to 109 ps
+from the clock tree on (-71.9 ps on the ECO stage's routes), because each
+gate is clocked about 270 ps before its registers while the input's
+budget is 445 ps; and the write data inputs carry chains of up to ten
+hold buffers (beat registers at -79.8 ps, with 92 ps of hold to spare at
+FF). Probes with larger or split gates recovered about 60 ps of the
+enables, not all of it. The fix is open.
 
 IR maps of each rail at 1.25 times the workload's power, from release 1.0:
 runs/odn_tile_ir_VDD.png, runs/odn_tile_ir_VSS.png (the tile, red at 1.0%)
