@@ -207,9 +207,11 @@ the clone and passed in the working checkout), and its chains shifted,
 4 of 4. The top's detailed route and its ECO and first slew stages reached
 0 violations; the ECO stage's incremental global route did not end in
 about 50 minutes, so the ECO and slew stages now route globally afresh
-(commit e63e7c5; 2 minutes, no overflow). The second slew stage was still
-routing when this README was last written. The final stage, the top's
-sign-off and the own checks of the top have not run on the mended RTL.
+(commit e63e7c5; 2 minutes, no overflow). The second slew stage ended with
+hold at -7.0 ps and 30 pins over the flow's 280 ps slew limit at SS, on
+its own extraction: each stage met hold before routing and lost it in the
+full route. The final stage, the top's sign-off and the own checks of the
+top have not ended on the mended RTL.
 
 Probes of e18 (same record) found setup misses at SS that are not on the
 scan links and that sign-off's pending setup row would hide: the write
