@@ -118,32 +118,10 @@ foreach inst [$block getInsts] {
 }
 puts "clock: $moved leaf buffers moved to their registers"
 
-# The write beat gates' enables are wr_valid & wr_ready & slot, and wr_valid
-# comes 445 ps after the clock's mean arrival. In the placed top of commit
-# 264b63a its input buffer and the two enable gates stood 92 um east of the
-# pin, beside the write port's control registers, and the clock gates 53 um
-# back west at the centre of their registers, where the tree builder puts
-# each gate; the enables took 159 ps from the pin and missed setup by 86 ps
-# at SS. wr_valid's input buffer is moved to the pin, and each enable's
-# driver beside its gate; the other inputs of the enable come from
-# registers.
-set port [$block findBTerm wr_valid]
-set port_loads [[$port getNet] getITerms]
-if {[llength $port_loads] != 1} {
-  error "wr_valid drives [llength $port_loads] pins, not one input buffer"
-}
-set moves [list [list [[lindex $port_loads 0] getInst] [[$port getBBox] xMax] [[$port getBBox] yMin]]]
-foreach name {u_wrport.u_beat_gate_0.u_icg u_wrport.u_beat_gate_1.u_icg} {
-  set gate [$block findInst $name]
-  if {$gate eq "NULL"} {
-    error "no clock gate $name"
-  }
-  lappend moves [list [[[[$gate findITerm ENA] getNet] getFirstOutput] getInst] {*}[$gate getLocation]]
-}
-foreach move $moves {
-  lassign $move inst x y
-  $inst setLocation $x $y
-  puts "clock: [$inst getName] ([[$inst getMaster] getName]) moved to ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y]) um"
+# gates enabled from input ports go to the leaves of their trees
+source $::env(ODN_ROOT)/flow/odn_top/leaf_gates.tcl
+if {[odn_leaf_gates] == 0} {
+  error "leaf gates: no clock gate is enabled from an input port"
 }
 
 # gated branches balanced against the ungated registers

@@ -60,7 +60,8 @@ $(TOP)/place.done: $(TOP)/place.hash
 	cp $(TOP)/place.hash $@
 
 $(TOP)/cts.hash: $(TOP)/place.done FORCE
-	@scripts/stamp.sh $@ "$$(cat $<)" $(TOP_FLOW) flow/odn_top/pre_cts.tcl flow/odn_top/clock.tcl flow/odn_top/balance.tcl
+	@scripts/stamp.sh $@ "$$(cat $<)" $(TOP_FLOW) flow/odn_top/pre_cts.tcl flow/odn_top/clock.tcl flow/odn_top/balance.tcl \
+	  flow/odn_top/leaf_gates.tcl
 
 $(TOP)/cts.done: $(TOP)/cts.hash
 	$(TOP_ORFS) do-cts
