@@ -101,6 +101,8 @@ proc odn::eco_setup_margin {margin} {
   odn::eco_figures "without the scan links, before setup repair at $margin ps"
   repair_timing -setup -skip_pin_swap -skip_buffer_removal -setup_margin $margin
   odn::eco_figures "without the scan links, after setup repair at $margin ps"
+  odn::trim_hold_buffers $margin 20
+  odn::eco_figures "without the scan links, after the hold buffer trim"
   unset_path_exceptions -setup -from $links_in
   unset_path_exceptions -setup -to $links_out
 }
@@ -138,4 +140,95 @@ proc odn::repair_tile_input_slew {share buffer tag} {
     }
   }
   puts "eco: $count tile inputs over [expr {$share * $limit}] ps given a buffer ($buffer)"
+}
+
+# The hold repairs of the clock tree, global route and ECO stages each add
+# buffers, and none takes out those that a later stage no longer needs: in
+# build e18 the wr_data inputs reached the write beat registers through up
+# to ten of them, the beat registers missed setup by 79.8 ps at SS after
+# the ECO stage, and their hold slack at FF was 92.4 ps. The setup repair
+# keeps every buffer (-skip_buffer_removal). Here, on each path that misses
+# setup_margin, the first hold buffer whose removal leaves its output more
+# than hold_margin of hold slack is taken out, again until the path meets
+# the margin or has no such buffer; the hold margin is kept for the full
+# route that follows, which took up to 12 ps of hold slack in e18's stages.
+# On e18's ECO database, at a setup margin of 10 ps and a hold margin of
+# 20 ps, this took out 258 buffers, and the worst endpoint other than the
+# scan links went from -79.8 to -57.4 ps (the write beat clock gates'
+# enables, which leaf_gates.tcl now mends), with hold unchanged
+# (runs/top_after_release.rst, Build e19).
+
+# the worst setup path to an endpoint: its slack (ps) and the names of its
+# driver pins, read before any other timing query frees the path
+proc odn::worst_path {endpoint} {
+  set end [lindex [find_timing_paths -path_delay max -to [get_pins $endpoint] -endpoint_path_count 1] 0]
+  if {$end eq ""} {
+    return {}
+  }
+  set slack [expr {[$end slack] * 1e12}]
+  set drivers {}
+  foreach pin [[$end path] pins] {
+    if {[$pin is_driver]} {
+      lappend drivers [get_full_name $pin]
+    }
+  }
+  return [list $slack $drivers]
+}
+
+proc odn::trim_hold_buffers {setup_margin hold_margin} {
+  set removed 0
+  set ends {}
+  foreach end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 \
+                 -slack_max $setup_margin] {
+    lappend ends [list [expr {[$end slack] * 1e12}] [get_full_name [[$end path] pin]]]
+  }
+  puts "eco: [llength $ends] endpoints under $setup_margin ps of setup slack"
+  foreach item [lsort -real -index 0 $ends] {
+    set endpoint [lindex $item 1]
+    while 1 {
+      set worst [odn::worst_path $endpoint]
+      if {$worst eq ""} {
+        break
+      }
+      lassign $worst slack drivers
+      if {$slack >= $setup_margin} {
+        break
+      }
+      set taken ""
+      foreach name $drivers {
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+          continue
+        }
+        set inst [get_cells -of_objects $pin]
+        if {![string match hold* [get_full_name $inst]]} {
+          continue
+        }
+        set input [lindex [get_pins -of_objects $inst -filter "direction == input"] 0]
+        set delay 0
+        foreach edge {rise fall} {
+          set d [expr {[get_property $pin arrival_max_$edge] - [get_property $input arrival_max_$edge]}]
+          if {$d > $delay} {
+            set delay $d
+          }
+        }
+        if {[get_property $pin slack_min] - $delay > $hold_margin} {
+          set taken [get_full_name $inst]
+          break
+        }
+      }
+      if {$taken eq ""} {
+        break
+      }
+      remove_buffers $taken
+      incr removed
+    }
+  }
+  # After remove_buffers the worst slack read in the same session was
+  # -1494.1 ps on e18's ECO database, which no path report showed and a
+  # new session reading the written database did not repeat (-57.2 ps);
+  # with the timing updated in full here, the same session reads -57.4 ps.
+  sta::find_timing_cmd 1
+  puts "eco: $removed hold buffers taken out"
+  return $removed
 }
