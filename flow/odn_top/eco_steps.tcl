@@ -155,8 +155,8 @@ proc odn::repair_tile_input_slew {share buffer tag} {
 # On e18's ECO database, at a setup margin of 10 ps and a hold margin of
 # 20 ps, this took out 258 buffers, and the worst endpoint other than the
 # scan links went from -79.8 to -57.4 ps (the write beat clock gates'
-# enables, which leaf_gates.tcl now mends), with hold unchanged
-# (runs/top_after_release.rst, Build e19).
+# enables, which leaf_gates.tcl now mends) and the worst beat register to
+# -5.9 ps, with hold unchanged (runs/top_after_release.rst, Build e19).
 
 # the worst setup path to an endpoint: its slack (ps) and the names of its
 # driver pins, read before any other timing query frees the path

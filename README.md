@@ -61,7 +61,8 @@ of the configuration load and of the memory BIST control crossing, each
 shown by a bench case or a proof that fails without the change (same
 section; runs/rtl_mend.rst). Every layout figure in this README, release
 1.0's and those of the builds after it, is of the RTL before that change.
-The mended RTL has not been laid out to the end (Build e18, below).
+The mended RTL's top has been laid out and signed off once, in build e18,
+and fails (Build e18, below); build e19 builds it again from its clock tree.
 
 ## Targets and results
 
@@ -200,28 +201,53 @@ at twelve threads.
 Build e18 is a `make signoff NUM_CORES=12 TILE_NUM_CORES=7` of the mended
 RTL in a fresh clone with an empty HOME, started 2026-12-28 02:20 UTC at
 commit d031349, after the tile's stages had been built from synthesis in
-the same clone, and started again from its stamps on 2026-12-28 04:41 UTC
-(runs/top_after_release.rst, Build e18). The tile signed off again each
-time (SIGNOFF PASS odn_tile, 28 checks passed; lock is not applicable in
-the clone and passed in the working checkout), and its chains shifted,
-4 of 4. The top's detailed route and its ECO and first slew stages reached
-0 violations; the ECO stage's incremental global route did not end in
-about 50 minutes, so the ECO and slew stages now route globally afresh
-(commit e63e7c5; 2 minutes, no overflow). The second slew stage ended with
-hold at -7.0 ps and 30 pins over the flow's 280 ps slew limit at SS, on
-its own extraction: each stage met hold before routing and lost it in the
-full route. The final stage, the top's sign-off and the own checks of the
-top have not ended on the mended RTL.
+the same clone, and started again from its stamps at 04:41 UTC (commit
+e63e7c5: the ECO and slew stages route globally afresh) and at 15:08 UTC
+(runs/top_after_release.rst, Build e18 and Build e18, continued). The
+tile signed off each time (SIGNOFF PASS odn_tile, 28 checks passed; lock
+is not applicable in the clone and passed in the working checkout), and
+its chains shifted, 4 of 4. The top's final stage ended at 10:28 UTC. Its
+sign-off, the first of the mended RTL: **SIGNOFF FAIL odn_top** (25
+passed; failed: slack, clocks, electrical, record):
 
-Probes of e18 (same record) found setup misses at SS that are not on the
-scan links and that sign-off's pending setup row would hide: the write
-port's two clock gates miss on their `wr_valid` enables, by 73 to 109 ps
-from the clock tree on (-71.9 ps on the ECO stage's routes), because each
-gate is clocked about 270 ps before its registers while the input's
-budget is 445 ps; and the write data inputs carry chains of up to ten
-hold buffers (beat registers at -79.8 ps, with 92 ps of hold to spare at
-FF). Probes with larger or split gates recovered about 60 ps of the
-enables, not all of it. The fix is open.
+- slack: setup -161.5 ps at SS in func and mbist on 116 endpoints, 10 of
+  them scan links (pending) and 106 not, which the pending row does not
+  cover: the write beat clock gates' `wr_valid` enables (-82.8 ps), the
+  write beat registers from `wr_data` behind chains of hold buffers
+  (-55.9 ps) and the command queue entry gates' `cmd_valid` enables
+  (-28.5 ps); output setup -43.2 ps on 4 scan outputs (pending from this
+  build: the same port budget as the scan inputs); hold -7.0 ps at SS on
+  one bank register's scan input and -5.5 ps at FF on 13 fill register
+  data inputs.
+- electrical: 11 pins over 320 ps at SS (worst 431.7 ps) and tile scan
+  inputs over the views' 150 ps at TT and FF (worst 193 ps).
+- clocks: the port registers' skew is 47.9 ps at SS (limit 44.45 ps; the
+  command queue's entry registers are early).
+- record: 1,038 excepted endpoints against 1,036 recorded before the RTL
+  mend.
+- equiv, rtl, gatesim, lvs, drc, routing, crossings, power, ir, bench,
+  coverage and mutants passed.
+
+e18's own checks of the top: scan shift through every chain, memory BIST
+through the TAP on the final netlist and the four-state checks passed;
+utilization, SLVT share, keep-out, clocks and IR at 1.25 times power
+(VDD 1.186%, VSS 1.168%) passed; flat timing failed on hold (-7.6 ps at SS
+and -5.9 ps at FF between registers and macros; setup +29.6 ps at SS).
+
+Each of e18's ECO and slew stages met hold before its route and lost it
+in the full route (-6.7 to -7.5 ps), and brought about 30 pins over the
+flow's 280 ps slew limit back: those stages do not converge, and the hold
+and slew failures above come from there. That is open.
+
+Build e19 (runs/top_after_release.rst, Build e19) builds the top again
+from its clock tree stage, with two flow changes that answer e18's setup
+misses: clock gates enabled from input ports move to the leaves of their
+trees (commit 7f99753; from e18's placement every such enable then met
+setup at the clock tree stage on placement parasitics, against -109.4 ps),
+and the ECO and slew stages take out hold buffers that a path missing
+setup no longer needs (commit 5e524de; on e18's ECO database 258 buffers
+went and the worst beat register came from -79.8 to -5.9 ps). No sign-off figure of e19 is in
+this README.
 
 IR maps of each rail at 1.25 times the workload's power, from release 1.0:
 runs/odn_tile_ir_VDD.png, runs/odn_tile_ir_VSS.png (the tile, red at 1.0%)
