@@ -246,8 +246,12 @@ trees (commit 7f99753; from e18's placement every such enable then met
 setup at the clock tree stage on placement parasitics, against -109.4 ps),
 and the ECO and slew stages take out hold buffers that a path missing
 setup no longer needs (commit 5e524de; on e18's ECO database 258 buffers
-went and the worst beat register came from -79.8 to -5.9 ps). No sign-off figure of e19 is in
-this README.
+went and the worst beat register came from -79.8 to -5.9 ps). On e19's
+ECO routes no clock gate enable misses setup any more; the write beat
+registers from `wr_data` still do (-41.2 ps at SS, eight hold buffers on
+the path, which the trim's 20 ps hold margin kept), and hold misses by up
+to 11.3 ps on fill registers after the route. e19 had reached its first
+slew stage when this was written; it has no sign-off figure yet.
 
 IR maps of each rail at 1.25 times the workload's power, from release 1.0:
 runs/odn_tile_ir_VDD.png, runs/odn_tile_ir_VSS.png (the tile, red at 1.0%)
