@@ -101,7 +101,7 @@ proc odn::eco_setup_margin {margin} {
   odn::eco_figures "without the scan links, before setup repair at $margin ps"
   repair_timing -setup -skip_pin_swap -skip_buffer_removal -setup_margin $margin
   odn::eco_figures "without the scan links, after setup repair at $margin ps"
-  odn::trim_hold_buffers $margin 20
+  odn::trim_hold_buffers [expr {$margin + 40}] 30
   odn::eco_figures "without the scan links, after the hold buffer trim"
   unset_path_exceptions -setup -from $links_in
   unset_path_exceptions -setup -to $links_out
@@ -147,16 +147,17 @@ proc odn::repair_tile_input_slew {share buffer tag} {
 # build e18 the wr_data inputs reached the write beat registers through up
 # to ten of them, the beat registers missed setup by 79.8 ps at SS after
 # the ECO stage, and their hold slack at FF was 92.4 ps. The setup repair
-# keeps every buffer (-skip_buffer_removal). Here, on each path that misses
+# keeps every buffer (-skip_buffer_removal). Here, on each path under
 # setup_margin, the first hold buffer whose removal leaves its output more
 # than hold_margin of hold slack is taken out, again until the path meets
-# the margin or has no such buffer; the hold margin is kept for the full
-# route that follows, which took up to 12 ps of hold slack in e18's stages.
-# On e18's ECO database, at a setup margin of 10 ps and a hold margin of
-# 20 ps, this took out 258 buffers, and the worst endpoint other than the
-# scan links went from -79.8 to -57.4 ps (the write beat clock gates'
-# enables, which leaf_gates.tcl now mends) and the worst beat register to
-# -5.9 ps, with hold unchanged (runs/top_after_release.rst, Build e19).
+# the margin or has no such buffer. A full route moved these paths by
+# about 40 ps and hold by 21 ps in build e19's ECO stage (by 40 ps in a
+# probe on e18), so the stages call it 40 ps above their setup margin and
+# with 30 ps of hold.
+# On e19's ECO database, on the first slew stage's extraction, this took
+# out 146 buffers, and the worst endpoint other than the scan links went
+# from -41.2 ps (beat_0[164], eight hold buffers, 82.3 ps of hold at FF)
+# to -3.3 ps, with hold unchanged (runs/top_after_release.rst, Build e19).
 
 # the worst setup path to an endpoint: its slack (ps) and the names of its
 # driver pins, read before any other timing query frees the path
@@ -205,9 +206,11 @@ proc odn::trim_hold_buffers {setup_margin hold_margin} {
           continue
         }
         set input [lindex [get_pins -of_objects $inst -filter "direction == input"] 0]
+        # the buffer's early delay, which is what its removal takes from
+        # the hold slack (its late delay is about twice as long)
         set delay 0
         foreach edge {rise fall} {
-          set d [expr {[get_property $pin arrival_max_$edge] - [get_property $input arrival_max_$edge]}]
+          set d [expr {[get_property $pin arrival_min_$edge] - [get_property $input arrival_min_$edge]}]
           if {$d > $delay} {
             set delay $d
           }
