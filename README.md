@@ -245,13 +245,18 @@ misses: clock gates enabled from input ports move to the leaves of their
 trees (commit 7f99753; from e18's placement every such enable then met
 setup at the clock tree stage on placement parasitics, against -109.4 ps),
 and the ECO and slew stages take out hold buffers that a path missing
-setup no longer needs (commit 5e524de; on e18's ECO database 258 buffers
-went and the worst beat register came from -79.8 to -5.9 ps). On e19's
-ECO routes no clock gate enable misses setup any more; the write beat
-registers from `wr_data` still do (-41.2 ps at SS, eight hold buffers on
-the path, which the trim's 20 ps hold margin kept), and hold misses by up
-to 11.3 ps on fill registers after the route. e19 had reached its first
-slew stage when this was written; it has no sign-off figure yet.
+setup no longer needs (commit 5e524de). On e19's ECO routes no clock gate
+enable misses setup any more; the write beat registers from `wr_data`
+still did (-41.2 ps at SS, eight hold buffers on the path with 82.3 ps of
+hold slack at FF), because the trim judged each buffer by its late delay
+and kept them. Since commit 20203bf it judges by the early delay, runs
+40 ps above the stage's setup margin and keeps 30 ps of hold; on e19's
+ECO database it then took out 146 buffers and the worst endpoint beside
+the scan links came to -3.3 ps. Hold still misses after each full route
+(-11.3 ps on fill registers after e19's ECO stage). e19's ECO stage ran
+the first version; since the stamps follow the scripts' content, e19's
+next `make` runs its ECO stage again with the present one. e19 has no
+sign-off figure yet.
 
 IR maps of each rail at 1.25 times the workload's power, from release 1.0:
 runs/odn_tile_ir_VDD.png, runs/odn_tile_ir_VSS.png (the tile, red at 1.0%)
