@@ -31,6 +31,7 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violatio
 # hold repair had added hold27115 (runs/top_after_release.rst).
 repair_design
 odn::repair_tile_input_slew 0.85 BUFx4f_ASAP7_75t_R eco
+odn::repair_wire_slew 280 BUFx4f_ASAP7_75t_R eco
 repair_timing -setup -skip_pin_swap -skip_buffer_removal -setup_margin 0
 odn::eco_setup_margin $::env(ODN_ECO_SETUP_MARGIN)
 odn::eco_figures "eco repaired, before legalisation"

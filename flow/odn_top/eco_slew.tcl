@@ -25,6 +25,7 @@ report_check_types -max_slew -violators -format end
 set before [odn::eco_snapshot]
 repair_design
 odn::repair_tile_input_slew 0.85 BUFx4f_ASAP7_75t_R $::env(RUN_LOG_NAME_STEM)
+odn::repair_wire_slew 280 BUFx4f_ASAP7_75t_R $::env(RUN_LOG_NAME_STEM)
 # The scan flops are kept from synthesis and repair (DONT_USE_ASAP7 in the
 # Makefile), so no repair could speed up the launch of tile 0's core_rst_n:
 # in build e17 the ECO stage and the first slew stage left it at -17.0 ps

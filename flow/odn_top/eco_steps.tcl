@@ -235,3 +235,88 @@ proc odn::trim_hold_buffers {setup_margin hold_margin} {
   puts "eco: $removed hold buffers taken out"
   return $removed
 }
+
+# Pins that repair_design leaves over the slew limit on the routed top. It
+# judges the nets that it changes on placement estimates, which read their
+# long wires faster than the extraction does: on the first slew stage's
+# routes of build e19, after repair_design, net17323 (a BUFx5 driving two
+# fill registers 90 and 120 um away, 37 fF of wire) reached 371.8 ps at
+# u_fill.g_repeat[0].a_word[104]/D, and a scan flop's QN (SDFHx1, which the
+# repair may not size) drove a hold buffer and an SI pin at 357.3 ps. Here
+# each net with an input pin over the limit gets one buffer, halfway
+# between its driver and the centre of its loads, driving all of them; a
+# buffer that drives an output port over the limit is given the stronger
+# cell instead (scan_out[1] at 325.5 ps behind a BUFx2 and 115 um of wire).
+# A probe on those routes took the five nets' pins under 280 ps on
+# placement estimates (runs/top_after_release.rst, Build e19, continued).
+proc odn::repair_wire_slew {limit buffer tag} {
+  set count 0
+  set resized 0
+  # The nets are read from the timer's own list of slew violators (every
+  # corner), and listed before any change, since a buffer moves some of a
+  # net's pins to a new net. A line of the list that names no pin or port
+  # stops the stage.
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -format end
+  set text [sta::redirect_string_end]
+  set nets [dict create]
+  foreach line [split $text "\n"] {
+    if {![string match *VIOLATED* $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)$} [string trim $line] -> name lim slew]} {
+      error "eco: unread slew line: $line"
+    }
+    if {$slew <= $limit} {
+      continue
+    }
+    set term [[ord::get_db_block] findBTerm $name]
+    set net ""
+    if {$term ne "NULL"} {
+      set dbnet [$term getNet]
+    } else {
+      set object [get_pins -quiet $name]
+      if {$object eq ""} {
+        error "eco: the slew violator $name is neither a pin nor a port"
+      }
+      set net [get_nets -of_objects $object]
+      set dbnet [sta::sta_to_db_net $net]
+    }
+    if {![dict exists $nets [$dbnet getName]] || [lindex [dict get $nets [$dbnet getName]] 1] eq ""} {
+      dict set nets [$dbnet getName] [list $dbnet $net "$name at $slew ps"]
+    }
+  }
+  dict for {name item} $nets {
+    lassign $item dbnet net pin
+    set driver [$dbnet getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    if {[llength [$dbnet getBTerms]]} {
+      set inst [$driver getInst]
+      if {[string match BUF* [[$inst getMaster] getName]] && [[$inst getMaster] getName] ne $buffer} {
+        puts "eco: $pin over $limit ps: [$inst getName] from [[$inst getMaster] getName] to $buffer"
+        replace_cell [get_cells [$inst getName]] $buffer
+        incr resized
+      }
+      continue
+    }
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    set sx 0
+    set sy 0
+    foreach load $loads {
+      lassign [[sta::sta_to_db_pin $load] getAvgXY] ok x y
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+    }
+    set n [llength $loads]
+    lassign [$driver getAvgXY] ok dx dy
+    set x [ord::dbu_to_microns [expr {($dx + $sx / $n) / 2}]]
+    set y [ord::dbu_to_microns [expr {($dy + $sy / $n) / 2}]]
+    puts "eco: $pin over $limit ps: $n loads given a buffer at $x $y"
+    insert_buffer -buffer_cell $buffer -load_pins $loads -location [list $x $y] \
+      -buffer_name wire_slew_${tag}_$count -net_name wire_slew_net_${tag}_$count
+    incr count
+  }
+  puts "eco: $count nets over $limit ps given a buffer, $resized port drivers given $buffer"
+}
