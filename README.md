@@ -61,8 +61,8 @@ of the configuration load and of the memory BIST control crossing, each
 shown by a bench case or a proof that fails without the change (same
 section; runs/rtl_mend.rst). Every layout figure in this README, release
 1.0's and those of the builds after it, is of the RTL before that change.
-The mended RTL's top has been laid out and signed off once, in build e18,
-and fails (Build e18, below); build e19 builds it again from its clock tree.
+The mended RTL's top has been laid out and signed off twice, in builds e18
+and e19, and fails both times (Build e18 and Build e19, below).
 
 ## Targets and results
 
@@ -253,10 +253,25 @@ and kept them. Since commit 20203bf it judges by the early delay, runs
 40 ps above the stage's setup margin and keeps 30 ps of hold; on e19's
 ECO database it then took out 146 buffers and the worst endpoint beside
 the scan links came to -3.3 ps. Hold still misses after each full route
-(-11.3 ps on fill registers after e19's ECO stage). e19's ECO stage ran
-the first version; since the stamps follow the scripts' content, e19's
-next `make` runs its ECO stage again with the present one. e19 has no
-sign-off figure yet.
+(-11.3 ps on fill registers after e19's ECO stage). Build e19 ran its ECO and slew stages with the present trim and
+ended at 00:21 UTC on 2026-12-29 at commit 58b30b6; `make signoff
+NUM_CORES=12 TILE_NUM_CORES=7` then gave (runs/top_after_release.rst,
+Build e19, continued): SIGNOFF PASS odn_tile, chains shifted at both
+levels, memory BIST through the TAP on the final netlist and four-state
+passed, and **SIGNOFF FAIL odn_top** (26 passed; failed: slack,
+electrical, record). Setup at SS misses on 11 scan links (pending, worst
+-136.6 ps) and on one write beat gate copy's `wr_valid` enable (-0.17 ps,
+not covered); one scan output misses output setup (-19.7 ps, pending);
+hold misses by -23.3 ps at FF on 4 fill registers' scan inputs; 12 pins
+are over 320 ps at SS (worst 433.1 ps); clocks passed; the record check
+fails until a run with `--record`. The project's flat timing fails on the
+same hold (-23.1 ps at FF). The second slew stage met hold before its
+route and lost 28 ps in it, so the ECO and slew stages still do not
+converge; a trial of routing only the changed nets failed (same record).
+Since commit 4976d13 the ECO and slew stages also buffer the nets that
+`repair_design` leaves over the slew limit; no build has run with it.
+Sign-off's mutant run leaves survivors 98 and 100 (doc/verification.rst
+says what was run on each).
 
 IR maps of each rail at 1.25 times the workload's power, from release 1.0:
 runs/odn_tile_ir_VDD.png, runs/odn_tile_ir_VSS.png (the tile, red at 1.0%)
