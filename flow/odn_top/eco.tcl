@@ -14,7 +14,7 @@ source $::env(ODN_ROOT)/flow/odn_top/eco_steps.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
 set parasitics $::env(RESULTS_DIR)/5_route_routed.spef
-odn::eco_parasitics $parasitics
+odn::eco_parasitics $::env(RESULTS_DIR)/5_route_routed.odb $parasitics
 
 odn::eco_figures "eco before"
 

@@ -17,7 +17,7 @@ source $::env(ODN_ROOT)/flow/odn_top/eco_steps.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
 set parasitics $::env(RESULTS_DIR)/5_5_eco_slew.spef
-odn::eco_parasitics $parasitics
+odn::eco_parasitics $::env(RESULTS_DIR)/$::env(ODN_ECO_SLEW_INPUT) $parasitics
 
 odn::eco_figures "eco slew before"
 report_check_types -max_slew -violators -format end

@@ -1,8 +1,25 @@
-# extraction of the routed database, read for every corner
-proc odn::eco_parasitics {parasitics} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $parasitics
+# Extraction of the routed database DB, in a session of its own, read for
+# every corner. extract_parasitics rewrites the wires of the database that
+# it reads, and the detailed router then finds kept wires disconnected: on
+# the flow's gcd design on this kit, with the extraction in the same
+# session, odn::eco_reroute stopped with 41 of 441 nets reported as "pin
+# not visited" (DRT-0206) and 5,716 violations after its first pass; with
+# the extraction in a session of its own, the router reached 0 violations,
+# 7 nets' wires differed beside the one new net, and no pin's hold slack
+# moved by more than 1.3 ps (runs/top_after_release.rst).
+proc odn::eco_parasitics {db parasitics} {
+  set script $parasitics.tcl
+  set out [open $script w]
+  puts $out "read_db {$db}"
+  puts $out "define_process_corner -ext_model_index 0 X"
+  puts $out "extract_parasitics -ext_model_file {$::env(RCX_RULES)}"
+  puts $out "write_spef {$parasitics}"
+  close $out
+  file delete $parasitics
+  exec [info nameofexecutable] -exit -no_init -no_splash $script >@ stdout 2>@ stderr
+  if {![file exists $parasitics]} {
+    error "eco: the extraction of $db wrote no $parasitics"
+  }
   # Nets that the repair makes or changes lose their extracted parasitics.
   # With no estimate chosen the resizer timed them on wire-load models
   # (EST-0027): in release 1.0's top it put a BUFx2 halfway along the net
@@ -58,7 +75,8 @@ proc odn::net_pins {net} {
 # and read -23.3 ps after it (runs/top_after_release.rst). The global route
 # is a fresh one, for the changed nets' guides, and every other net then
 # gets its own guides back. An earlier stage that took out only the
-# changed nets' wires, without that, saw the detailed router route every
+# changed nets' wires, with neither that nor the extraction in a session
+# of its own (odn::eco_parasitics), saw the detailed router route every
 # net of the top again (506,310 violations at 30% of its first pass); with
 # the guides put back, on the flow's gcd design on this kit, the router kept
 # the wires of every net that was not routed again
