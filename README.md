@@ -105,14 +105,23 @@ The hold and slew failures come from the top's ECO and slew stages, which
 at commit 58b30b6 took out every wire after each repair and routed the
 whole top again: each such route moved hold by 20 to 40 ps from the
 repair's figure and brought back 30 to 40 pins over the flow's 280 ps.
-Two flow changes since then have not yet run in a finished build:
+Three flow changes since then have not yet run in a finished build of
+the top:
 
 - commit 4976d13: after `repair_design`, each net still over the slew
   limit gets a buffer halfway between its driver and its loads, and an
   output port's BUFx2 driver a BUFx4f (`odn::repair_wire_slew`);
-- the stages now route again only the nets that they change, and every
-  other net keeps its wires and its global route (`odn::eco_reroute`,
-  both in flow/odn_top/eco_steps.tcl).
+- commit ebef3be: the stages route again only the nets that they change,
+  and every other net keeps its wires and its global route
+  (`odn::eco_reroute`);
+- commit 66f2a63: each stage extracts its input database in a session of
+  its own (`odn::eco_parasitics`), since an extraction in the stage's
+  session rewrote the wires that the router was to keep; on the flow's
+  gcd design the route of the kept wires then ended with 0 violations and
+  hold unmoved, where before it stopped with 41 nets disconnected
+  (runs/top_after_release.rst, Extraction in a session of its own).
+
+All three are in flow/odn_top/eco_steps.tcl.
 
 ## Targets and results
 
