@@ -448,3 +448,23 @@ overflow, DRC is the router's count.
      -
      -
      - rtl_mend.rst
+   * - tile: make signoff from a fresh clone, build e21 (seven threads; commit 66f2a63)
+     - odn_tile
+     - GDS, full sign-off: SIGNOFF PASS (28 passed)
+     - +0.58
+     -
+     - +2.78
+     - 0
+     - 0
+     - 9,934.9 (die)
+     - top_after_release.rst
+   * - top: the same build e21 (twelve threads), ended by the session's stop in its global route repair
+     - odn_top
+     - global route
+     - -156.0
+     -
+     - +2.1 (SS)
+     - 0
+     -
+     - 128,514 (die)
+     - top_after_release.rst
