@@ -458,9 +458,9 @@ overflow, DRC is the router's count.
      - 0
      - 9,934.9 (die)
      - top_after_release.rst
-   * - top: the same build e21 (twelve threads), ended by the session's stop in its global route repair
+   * - top: the same build e21 (twelve threads), ended by the session's stop in its ECO stage
      - odn_top
-     - global route
+     - detailed route (0 violations)
      - -156.0
      -
      - +2.1 (SS)

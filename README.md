@@ -125,8 +125,9 @@ All three are in flow/odn_top/eco_steps.tcl. Build e21 (a `make signoff
 NUM_CORES=12 TILE_NUM_CORES=7` from a fresh clone at commit 66f2a63,
 started 2026-12-30) signed the tile off again (`SIGNOFF PASS`, chains
 shifted) and built the top up to its global route with figures equal to
-e19's; the stop of its session ended it before the top's detailed route,
-so the changes above are still untried on the top
+e19's, and routed the top to 0 violations; the stop of its session
+ended it in the top's ECO stage, before the first kept-wire route ended,
+so the changes above have no routed result on the top yet
 (runs/top_after_release.rst, Build e21).
 
 ## Targets and results
