@@ -468,3 +468,23 @@ overflow, DRC is the router's count.
      -
      - 128,514 (die)
      - top_after_release.rst
+   * - tile: make signoff from a fresh clone, build e22 (seven threads; commit 075297a)
+     - odn_tile
+     - GDS, full sign-off: SIGNOFF PASS (28 passed)
+     - +0.58
+     -
+     - +2.78
+     - 0
+     - 0
+     - 9,934.9 (die)
+     - top_after_release.rst
+   * - top: the same build e22 (twelve threads), stopped in its ECO stage by DRT-1231 in the kept-wire route
+     - odn_top
+     - ECO repair, before its route: setup -158.8, hold -8.6
+     - -158.8
+     -
+     - -8.6
+     - 0
+     -
+     - 128,514 (die)
+     - top_after_release.rst

@@ -4,7 +4,7 @@
 # 10 ps of margin on the global route's parasitics before the fresh global
 # route, -42.0 ps after it, and -53.7 ps at SS in sign-off, with 12 pins
 # over the slew limit (runs/top_closure.rst). Unchanged cells keep their
-# places and their nets their wires; the changed nets are routed again.
+# places, and the design is routed again (odn::eco_reroute).
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/5_route_routed.odb
@@ -37,8 +37,8 @@ repair_timing -setup -skip_pin_swap -skip_buffer_removal -setup_margin 0
 odn::eco_setup_margin $::env(ODN_ECO_SETUP_MARGIN)
 odn::eco_figures "eco repaired, before legalisation"
 
-# Unchanged cells are held in place (flow/lib/eco.tcl); then the changed
-# nets are routed again (flow/odn_top/eco_steps.tcl).
+# Unchanged cells are held in place (flow/lib/eco.tcl); then the design
+# is routed again (flow/odn_top/eco_steps.tcl).
 set changed [odn::eco_legalise $before]
 odn::eco_reroute $parasitics $nets $changed
 odn::eco_figures "eco after"

@@ -2,8 +2,8 @@
 # The ECO stage times the nets that it changes on placement estimates and
 # then routes them, so its routes leave pins over the slew limit that no
 # repair saw (7 at SS in build e13, worst 359.5 ps). The stage runs twice,
-# each time on the last routes, and routes again only the nets that it
-# changed, if any (runs/top_after_release.rst).
+# each time on the last routes, and routes the design again
+# (odn::eco_reroute; runs/top_after_release.rst).
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(ODN_ECO_SLEW_INPUT)

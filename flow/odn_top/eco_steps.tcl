@@ -65,8 +65,9 @@ proc odn::net_pins {net} {
   return [lsort $pins]
 }
 
-# Routes the nets that the repair changed, and keeps the wires and global
-# routes of the others. A net is routed again when it is new, when its pins
+# Routes every net again, with a fresh global route. With ODN_ECO_KEEP_WIRES
+# set to 1 it routes only the nets that the repair changed, and keeps the
+# wires and global routes of the others. A net is routed again when it is new, when its pins
 # changed (a buffer put in or taken out) or when one of its cells is new or
 # resized. Every wire used to be taken out and the design routed again from
 # a fresh global route, and each such route moved hold by 20 to 40 ps from
@@ -105,6 +106,13 @@ proc odn::eco_reroute {parasitics snapshot changed} {
       if {[dict exists $changed_names [[$term getInst] getName]]} {
         set again 1
       }
+    }
+    # Every net is routed again unless ODN_ECO_KEEP_WIRES is 1: with the
+    # wires of unchanged nets kept, build e22's ECO stage stopped in its
+    # detailed route with DRT-1231 (u_ahb.snapshot_b_base[21]'s SE pin, on
+    # a net that the repair did not touch, had no access point).
+    if {!([info exists ::env(ODN_ECO_KEEP_WIRES)] && $::env(ODN_ECO_KEEP_WIRES))} {
+      set again 1
     }
     if {$again} {
       dict set touched $name 1

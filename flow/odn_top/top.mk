@@ -104,9 +104,8 @@ $(TOP)/route.done: $(TOP)/route.hash
 	cp $(TOP)/route.hash $@
 
 # Slew, setup and hold repair on the routed top, timed on its own
-# extraction; the changed nets are then routed again, and every other net
-# keeps its wires and its global route (odn::eco_reroute in
-# flow/odn_top/eco_steps.tcl). It writes 5_route.odb again from
+# extraction; the design is then routed again from a fresh global route
+# (odn::eco_reroute in flow/odn_top/eco_steps.tcl). It writes 5_route.odb again from
 # 5_route_routed.odb (flow/odn_top/eco.tcl). On build e6 it took sign-off's
 # hold misses from 81 endpoints to 2 and the slew pins from 18 to none
 # (runs/top_closure.rst). A hold margin of 25 ps in place of the flow's 10
@@ -126,7 +125,7 @@ $(TOP)/eco.done: $(TOP)/eco.hash
 	cp $(TOP)/eco.hash $@
 
 # Slew repair on the ECO's routes, timed on their extraction, and the
-# changed nets routed again (flow/odn_top/eco_slew.tcl), twice: the
+# design routed again (flow/odn_top/eco_slew.tcl), twice: the
 # second run on the first one's routes, with a hold margin. Each writes
 # 5_route.odb again, the first from 5_4_eco.odb and the second from
 # 5_5_eco_slew.odb.

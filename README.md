@@ -102,33 +102,23 @@ at 100 MHz, which shift meets (10 ns, met with 4.7 ns to spare in release
 setup items stay open in signoff/pending and count as misses.
 
 The hold and slew failures come from the top's ECO and slew stages, which
-at commit 58b30b6 took out every wire after each repair and routed the
-whole top again: each such route moved hold by 20 to 40 ps from the
-repair's figure and brought back 30 to 40 pins over the flow's 280 ps.
-Three flow changes since then have not yet run in a finished build of
-the top:
+take out every wire after each repair and route the whole top again from
+a fresh global route: each such route moved hold by 20 to 40 ps from the
+repair's figure. The flow has two further changes in those stages
+(flow/odn_top/eco_steps.tcl): `odn::repair_wire_slew` (commit 4976d13)
+buffers the nets that `repair_design` leaves over the slew limit, and
+`odn::eco_parasitics` (commit 66f2a63) extracts each stage's input in a
+session of its own.
 
-- commit 4976d13: after `repair_design`, each net still over the slew
-  limit gets a buffer halfway between its driver and its loads, and an
-  output port's BUFx2 driver a BUFx4f (`odn::repair_wire_slew`);
-- commit ebef3be: the stages route again only the nets that they change,
-  and every other net keeps its wires and its global route
-  (`odn::eco_reroute`);
-- commit 66f2a63: each stage extracts its input database in a session of
-  its own (`odn::eco_parasitics`), since an extraction in the stage's
-  session rewrote the wires that the router was to keep; on the flow's
-  gcd design the route of the kept wires then ended with 0 violations and
-  hold unmoved, where before it stopped with 41 nets disconnected
-  (runs/top_after_release.rst, Extraction in a session of its own).
-
-All three are in flow/odn_top/eco_steps.tcl. Build e21 (a `make signoff
-NUM_CORES=12 TILE_NUM_CORES=7` from a fresh clone at commit 66f2a63,
-started 2026-12-30) signed the tile off again (`SIGNOFF PASS`, chains
-shifted) and built the top up to its global route with figures equal to
-e19's, and routed the top to 0 violations; the stop of its session
-ended it in the top's ECO stage, before the first kept-wire route ended,
-so the changes above have no routed result on the top yet
-(runs/top_after_release.rst, Build e21).
+`make signoff` at commit 075297a does not finish: its ECO stage kept the
+wires of the nets that the repair had not changed (`ODN_ECO_KEEP_WIRES`,
+now off unless set to 1), and the detailed router stopped with DRT-1231
+(`u_ahb.snapshot_b_base[21]`'s SE pin without an access point, on a net
+that the repair did not touch), so the top had no final layout and every
+later step of the top failed (build e22, runs/top_after_release.rst). The
+stages route every net again at the present commit, as in e19; that has
+run on the flow's gcd design only, not yet in a build of the top, so
+no whole `make signoff` of the present commit has finished.
 
 ## Targets and results
 
