@@ -121,7 +121,7 @@ proc odn::eco_reroute {parasitics snapshot changed} {
       }
     }
   }
-  puts "eco: [dict size $touched] nets routed again, the wires of the others kept"
+  puts "eco: [dict size $touched] nets routed again"
   if {[dict size $touched]} {
     odn::eco_route $snapshot $touched
   }
