@@ -488,3 +488,13 @@ overflow, DRC is the router's count.
      -
      - 128,514 (die)
      - top_after_release.rst
+   * - top: make signoff at commit 780920b, build e23 (e22's tile and top route kept by content stamps; twelve threads), every step to its verdict
+     - odn_top
+     - GDS, full sign-off: SIGNOFF FAIL (25 passed; slack, clocks, electrical, record)
+     - -171.7
+     - -920.2
+     - -21.8
+     - 0
+     - 0
+     - 128,514 (die)
+     - top_after_release.rst

@@ -65,34 +65,47 @@ is described next.
 
 ## Layout of the present RTL
 
-The last finished layout of the present RTL is build e19
-(runs/top_after_release.rst, Build e19 and Build e19, continued): both
-levels built in a fresh clone, the top's ECO, slew and final stages at
-commit 58b30b6, and `make signoff NUM_CORES=12 TILE_NUM_CORES=7` run on
-it at that commit, started 2026-12-29 00:29 UTC.
+The last finished layout is build e23 (runs/top_after_release.rst,
+Build e23): `make signoff NUM_CORES=12 TILE_NUM_CORES=7` at commit
+780920b, started 2026-12-31 14:02 UTC, with an environment empty but for
+the tool paths and an empty HOME. The content stamps kept build e22's
+tile and its top up to detailed routing (same inputs at 075297a); the top
+was built again from its ECO stage on. Every step of `make signoff`
+reached its verdict, and the command exits 2 because the top is not
+signed off:
 
-- `odn_tile`: **SIGNOFF PASS**; its chains shift, 4 of 4.
-- `odn_top`: **SIGNOFF FAIL** (26 checks passed; failed: slack,
-  electrical, record). The top is not signed off:
-  - hold: -23.3 ps at FF on 4 endpoints and -9.1 ps at TT on 2, in every
-    mode, all scan inputs of fill read registers (worst
-    `u_fill.g_bus[1].word[2]`/QN to `u_fill.g_read[1].word[2]`/SI);
-  - setup at SS in func and mbist: `u_wrport.u_beat_gate_1.u_icg_leaf6`/ENA
-    from `wr_valid` at -0.17 ps, which no pending row covers; and 11 scan
-    links (worst -136.6 ps) and one scan output (output setup -19.7 ps),
-    which signoff/pending lists (below);
-  - electrical: 12 pins over 320 ps at SS (worst `place17367/A`,
-    433.1 ps) and 2 at TT;
-  - record: the excepted endpoints (1,038) and the slacks differ from
-    runs/signoff.csv, which holds the figures of the RTL before the mend;
-    it is renewed by a run with `--record` once the other checks pass;
-  - equiv, rtl, gatesim, lvs, drc, routing, crossings, power, ir, clocks,
-    bench, coverage and mutants passed (mutants 98 and 100 survive the
-    bench; doc/verification.rst says what catches them).
-- The project's own checks of e19's top: scan shift through every chain,
-  memory BIST through the TAP on the final netlist and four-state passed;
-  utilization (75.07%), SLVT share (0%), keep-out, clocks and IR passed;
-  flat timing fails on the same hold (-23.1 ps at FF).
+- `odn_tile`: **SIGNOFF PASS** (setup +0.58 ps, hold +2.78 ps); its
+  chains shift, 4 of 4.
+- `odn_top`: **SIGNOFF FAIL** (25 checks passed; failed: slack, clocks,
+  electrical, record). These are misses, and no limit was eased:
+  - hold: -21.8 ps at FF on 9 endpoints, -2.9 ps at TT and -0.33 ps at SS
+    on one each, in every mode, at fill registers' SI and D pins (worst
+    `u_fill.g_repeat[1].b_word[118]`/QN to `u_fill.g_repeat[2].a_word[3]`/SI);
+  - setup at SS in func and mbist: 27 endpoints that no pending row
+    covers, worst `wr_data[176]` to `u_wrport.beat_1[176]` at -11.0 ps,
+    then bank 7's `we_in` (-5.3 ps), 16 of the write port's leaf clock
+    gates' ENA pins from `wr_valid` (-4.8 ps and less) and tile 3's
+    `cfg_schedule[1]` (-1.3 ps); and 12 scan links (worst -171.7 ps) and
+    one scan output (output setup -36.0 ps), which signoff/pending lists
+    (below);
+  - clocks: core_clk port skew at SS in func and mbist 44.9 ps against
+    44.45 ps, 4 of 598 port registers;
+  - electrical: 10 pins over the slew limit at SS (worst tile 6's input
+    `fill_b_index[1]` at 199.5 ps against 150 ps, and `_19825_/A` at
+    366.9 ps against 320 ps), none at TT;
+  - record: hold and the excepted endpoints (1,038 against 1,036) differ
+    from runs/signoff.csv, which holds the figures of the RTL before the
+    mend; it is renewed by a run with `--record` once the other checks
+    pass;
+  - equiv, rtl, gatesim, lvs, drc, routing, crossings, power, ir, bench,
+    coverage and mutants passed (mutants 98 and 100 survive the bench;
+    doc/verification.rst says what catches them).
+- The project's own checks of e23's top: scan shift through every chain
+  (40 of 40), memory BIST through the TAP on the final netlist (8 of 8
+  banks) and four-state (9 of 9) passed; utilization (75.07%), SLVT share
+  (0%), keep-out, clocks and IR (both levels added: VDD 1.682%, VSS
+  1.743%) passed; flat timing fails (setup -5.3 ps and hold -0.8 ps at SS,
+  hold -22.3 ps at FF between registers and macros).
 
 The top's limits give the scan ports the specification's 40% port budget
 at the core clock in func and mbist too, where `scan_en` is 0 and the
@@ -101,24 +114,16 @@ at 100 MHz, which shift meets (10 ns, met with 4.7 ns to spare in release
 1.0). The far tiles' scan links miss that budget. Their setup and output
 setup items stay open in signoff/pending and count as misses.
 
-The hold and slew failures come from the top's ECO and slew stages, which
-take out every wire after each repair and route the whole top again from
-a fresh global route: each such route moved hold by 20 to 40 ps from the
-repair's figure. The flow has two further changes in those stages
-(flow/odn_top/eco_steps.tcl): `odn::repair_wire_slew` (commit 4976d13)
-buffers the nets that `repair_design` leaves over the slew limit, and
-`odn::eco_parasitics` (commit 66f2a63) extracts each stage's input in a
-session of its own.
-
-`make signoff` at commit 075297a does not finish: its ECO stage kept the
-wires of the nets that the repair had not changed (`ODN_ECO_KEEP_WIRES`,
-now off unless set to 1), and the detailed router stopped with DRT-1231
-(`u_ahb.snapshot_b_base[21]`'s SE pin without an access point, on a net
-that the repair did not touch), so the top had no final layout and every
-later step of the top failed (build e22, runs/top_after_release.rst). The
-stages route every net again at the present commit, as in e19; that has
-run on the flow's gcd design only, not yet in a build of the top, so
-no whole `make signoff` of the present commit has finished.
+The hold, slew and skew failures come from the top's ECO and slew stages
+(flow/odn_top/eco_steps.tcl), which take out every wire after each repair
+and route the whole top again from a fresh global route: in e23 each
+repair left hold at -8.6 to +5.0 ps and each route moved it to -14.3 to
+-21.8 ps, so the stages do not converge. A route that keeps the wires of
+the nets that a repair did not change (`ODN_ECO_KEEP_WIRES=1`, off by
+default) stopped build e22 at commit 075297a with DRT-1231 on a pin of an
+untouched net (`u_ahb.snapshot_b_base[21]`'s SE), so the top had no final
+layout and every later step of the top failed; the present default does
+not take that route.
 
 ## Targets and results
 
